@@ -14,6 +14,17 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester stops the functional clocks while the chains shift
 set_case_analysis 0 [get_ports {clk lite_clk}]
 
+# The group muxes pass scan_clk only while scan_en_q is 1, which needs the test-entry register at 1, and only the
+# fall of scan_mode clears that register; it holds 1 through every shift
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical *test_entered*] -filter "lib_pin_name == Q"]
+
+# With scan_en_q at 1 every scan flip-flop's SCE is 1, so it loads SCD alone (Liberty function SCE ? SCD : D), and
+# every clock gate's test enable holds it open whatever GATE is: no shift edge samples D or GATE, which keep no hold
+# relation here. Their setup paths stay timed.
+set functional_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+set gate_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
+set_false_path -hold -to [concat $functional_data_pins $gate_enable_pins]
+
 # ---------------------------------------------------------------------------
 # Group clocks at the test clock muxes
 # ---------------------------------------------------------------------------
