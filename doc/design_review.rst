@@ -93,8 +93,10 @@ S6   asynchronous reset of one domain disturbs    serious  assertion and release
 =========================
 
 An exact enumeration of glitch-extended first-order probes on one masked
-S-box lane gave the case in the table. It is listed open, because the fix
-changes the randomness that the requirements fix at 18 bits per S-box.
+S-box lane gave case A1. It is listed open, because the fix changes the
+randomness that the requirements fix at 18 bits per S-box. Case A2 came from
+a trace of every chain in a gate-level run of the scan test; it is open
+because the RTL is frozen.
 
 ==== ============================================ ======== ========================================= ============================================
 No.  Failing case                                 Severity Fix                                       Test or run
@@ -106,4 +108,10 @@ A1   the cross products of stage 3 (norm high     serious  none yet: blinded mul
      independently shared, so a probe extended             bits per S-box does not allow
      by glitches sees a secret; stages 2 and 5
      are clean
+A2   scan_out opens as soon as scan_mode rises,   minor    none in the frozen RTL: open the gate on  gate-level trace of test=scan on the final
+     while the test-entry clear still travels              scan_mode and the test-entry register     netlist (run 014); open
+     the reset tree, so for that time the 16
+     chain-end flip-flops show their contents,
+     some of them single share bits; one share
+     alone is not a first-order leak
 ==== ============================================ ======== ========================================= ============================================

@@ -301,6 +301,11 @@ module coorg_aead_tb;
     end
   endtask
 
+  // The entropy source restarts while the core is in reset, so that a repeated scan pass offers the same
+  // words. Words taken before the reset takes hold depend on the state before the pass.
+  logic        entropy_restart = 1'b0;
+  int unsigned entropy_seed = 0;
+
   // Each reset is held for its length in cycles of its own clock. The core reset starts core_start clk
   // cycles from now, the lite reset at the first lite_clk cycle at or after lite_start. Ports are checked
   // once the synchronizer has passed the reset, and the drivers abandon their transfers.
@@ -329,6 +334,13 @@ module coorg_aead_tb;
           if (core_age == 5) begin
             u_sink.flush();
             u_keys.forget();
+            if (entropy_restart) begin
+              u_trng.trng_valid = 1'b0;
+              u_trng.fire = 1'b0;
+              u_trng.random_state = random_seed(entropy_seed, 5);
+              u_trng.data_state = random_seed(entropy_seed, 6);
+              entropy_restart = 1'b0;
+            end
           end
           if (core_age >= 5) begin
             check_core_ports_idle();
@@ -1647,8 +1659,9 @@ module coorg_aead_tb;
     #(5.0);
   endtask
 
-  // scan_in holds shift_in[t] at rising edge t of scan_clk. It is sampled and changed 9 ns after the rising
-  // edge, away from every group edge (0, about 2.5, 10 and about 12.5 ns).
+  // scan_in holds shift_in[t] from 3 ns before rising edge t of scan_clk to 17 ns after it, so the falling-edge
+  // groups (10 and about 12.5 ns) take the same bit as the rising-edge groups. scan_out is sampled 9 ns after
+  // the rising edge, away from every group edge.
   task automatic shift(input int segment, input int count);
     logic [63:0] value;
     value = random_next(scan_state);
@@ -1662,11 +1675,12 @@ module coorg_aead_tb;
       if ($isunknown(scan_out)) begin
         error($sformatf("scan_out %04h unknown at shift %0d of segment %0d", scan_out, t, segment));
       end
-      value = random_next(scan_state);
-      scan_in = value[15:0];
       #(1.0);
       scan_clk = 1'b0;
-      #(10.0);
+      #(7.0);
+      value = random_next(scan_state);
+      scan_in = value[15:0];
+      #(3.0);
     end
   endtask
 
@@ -1772,6 +1786,8 @@ module coorg_aead_tb;
     u_keys.gap_percent = 0;
     u_trng.gap_percent = 20;
     scan_state = random_seed(seed, 11);
+    entropy_restart = 1'b1;
+    entropy_seed = seed + 100;
     reset_both();
     read_register(REG_ID, data);
     if (pass == 1) begin
