@@ -55,6 +55,17 @@ route: $(SRAM_VIEWS)
 	$(ORFS) do-5_1_grt
 	scripts/check_overflow.sh $(BUILD)/logs/5_1_grt.log
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
+
+# Closure changes on the routed database: the shift-mode hold misses of the chain links are listed first, since the
+# ECO session times the functional mode alone; its output takes the place of 5_route for the final stage
+ECO_ENV = ECO_INPUT=5_4_routed ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef \
+	ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links.txt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.3
+
+.PHONY: eco
+eco: $(SRAM_VIEWS)
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
+	$(ECO_ENV) ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 finish: $(SRAM_VIEWS)
 	$(ORFS) do-finish do-gds
@@ -208,6 +219,7 @@ signoff:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) finish
 	status=0; \
 	$(MAKE) views || status=1; \

@@ -14,11 +14,11 @@ set_case_analysis 0 [get_ports scan_en]
 # The test clock muxes pass either the functional clocks or scan_clk, and the tester never runs both
 set_clock_groups -logically_exclusive -group [get_clocks {clk lite_clk}] -group [get_clocks scan_clk]
 
-# scan_clk rests low during capture (the test protocol), so each test clock mux's consensus term sees its test
-# clock at rest: 0 in groups 0 and 1 and the register file, 1 behind the inverters of groups 2 and 3. scan_clk
-# then reaches only the test-entry register, and the group clocks carry the functional clocks alone.
-set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical {*u_group0_mux*u_consensus *u_group1_mux*u_consensus *u_lite_mux*u_consensus}] -filter "lib_pin_name == B"]
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical {*u_group2_mux*u_consensus *u_group3_mux*u_consensus}] -filter "lib_pin_name == B"]
+# scan_clk rests low during capture (the test protocol), and each test clock mux selects its functional clock. Its
+# consensus term (functional AND test clock) then adds nothing to the output (clk + clk.scan_clk = clk), so the arc
+# from the test clock through that term is cut: scan_clk reaches only the test-entry register, and the group clocks
+# carry the functional clocks alone.
+set_disable_timing -from B -to X [get_cells -hierarchical {*u_group*_mux*u_consensus *u_lite_mux*u_consensus}]
 
 # scan_en at 0 holds every scan flip-flop's SCE at 0 through scan_en_q, and such a flip-flop then loads D alone
 # (Liberty function SCE ? SCD : D), so no edge of this mode samples SCD and the chain links keep no hold relation

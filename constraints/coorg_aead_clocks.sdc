@@ -18,10 +18,12 @@ if {$sdc_mode in {func capture}} {
 # ---------------------------------------------------------------------------
 # Shift clock
 # ---------------------------------------------------------------------------
-# Defined in every mode, because the test-entry register runs on it directly
-create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
+# Held low in functional operation; in capture the test-entry register runs on it directly
+if {$sdc_mode in {capture shift}} {
+    create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 
-set_clock_uncertainty -setup 0.6 [get_clocks scan_clk]
+    set_clock_uncertainty -setup 0.6 [get_clocks scan_clk]
+}
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

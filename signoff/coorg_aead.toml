@@ -43,13 +43,6 @@ modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
-# The test-entry register runs on scan_clk directly, so the functional SDC defines it too
-[[timing.clock]]
-name = ["scan_clk"]
-modes = ["func"]
-period_ns = 20.0
-uncertainty_ns = [0.05, 0.6]
-
 # Scan ports outside shift keep the shift budget of the requirements; scan_en = 0 leaves scan_in untimed
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
