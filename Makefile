@@ -59,13 +59,23 @@ route: $(SRAM_VIEWS)
 
 # Closure changes on the routed database: the shift-mode hold misses of the chain links are listed first, since the
 # ECO session times the functional mode alone; its output takes the place of 5_route for the final stage
-ECO_ENV = ECO_INPUT=5_4_routed ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef \
-	ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links.txt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.3
+ECO_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links.txt \
+	ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.2
 
-.PHONY: eco
+# Three rounds: repairs, chain-link delays and grid clean-up; drivers sized to their extracted loads; clock gate
+# drive and late port branches
+.PHONY: eco eco-drive eco-clock
 eco: $(SRAM_VIEWS)
-	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
-	$(ECO_ENV) ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ECO_ENV) ECO_INPUT=5_4_routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
+	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_5_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(MAKE) eco-drive
+	$(MAKE) eco-clock
+
+eco-drive: $(SRAM_VIEWS)
+	$(ECO_ENV) ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco_drive $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_drive.tcl RUN_LOG_NAME_STEM=5_6_eco_drive
+
+eco-clock: $(SRAM_VIEWS)
+	$(ECO_ENV) ECO_INPUT=5_6_eco_drive ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock
 
 finish: $(SRAM_VIEWS)
 	$(ORFS) do-finish do-gds
@@ -110,7 +120,7 @@ picture:
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-.PHONY: check-floorplan check-layout early
+.PHONY: check-floorplan check-layout check-scan-enable early
 check-floorplan:
 	PLACED_DB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -120,6 +130,11 @@ check-layout:
 		openroad -no_init -exit scripts/check_layout.tcl; \
 	database=$$?; \
 	python3 scripts/check_gds.py $(RESULTS)/6_final.gds $(DESIGN) && exit $$database
+
+# Every SCE pin on scan_en_q through buffers, and scan_en_q the AND of scan_en, scan_mode and the test-entry
+# register; the SRAM clock gate's test enable is tied low in the RTL, since scan_mode closes that gate
+check-scan-enable:
+	python3 scripts/check_scan_enable.py $(RESULTS)/6_final.v --tied-low u_test_control.u_macro_gate.u_gate
 
 early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb
@@ -227,6 +242,7 @@ signoff:
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) structure || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-scan-enable || status=1; \
 	scripts/scan_shift_sim $(RESULTS)/6_final.odb || status=1; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	exit $$status

@@ -11,19 +11,14 @@ source constraints/coorg_aead_clocks.sdc
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The test clock muxes pass either the functional clocks or scan_clk, and the tester never runs both
-set_clock_groups -logically_exclusive -group [get_clocks {clk lite_clk}] -group [get_clocks scan_clk]
-
-# scan_clk rests low during capture (the test protocol), and each test clock mux selects its functional clock. Its
-# consensus term (functional AND test clock) then adds nothing to the output (clk + clk.scan_clk = clk), so the arc
-# from the test clock through that term is cut: scan_clk reaches only the test-entry register, and the group clocks
-# carry the functional clocks alone.
-set_disable_timing -from B -to X [get_cells -hierarchical {*u_group*_mux*u_consensus *u_lite_mux*u_consensus}]
+# The tester holds scan_clk low through the capture cycles (test protocol), so the test clock muxes pass the
+# functional clocks alone and the test-entry register, set before the first shift, sees no edge
+set_case_analysis 0 [get_ports scan_clk]
 
 # scan_en at 0 holds every scan flip-flop's SCE at 0 through scan_en_q, and such a flip-flop then loads D alone
-# (Liberty function SCE ? SCD : D), so no edge of this mode samples SCD and the chain links keep no hold relation
+# (Liberty function SCE ? SCD : D), so no edge of this mode samples SCD: the chain links and scan_in carry no path
 set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
-set_false_path -hold -to $scan_data_pins
+set_false_path -to $scan_data_pins
 
 # ---------------------------------------------------------------------------
 # Port budgets, from the mean clock arrival at the registers
@@ -57,11 +52,9 @@ set_input_delay  {*}$lite_edge -min 0.0 $lite_inputs
 set_output_delay {*}$lite_edge -max 6.6 $lite_outputs
 set_output_delay {*}$lite_edge -min 0.0 $lite_outputs
 
-# Scan data: scan_in reaches only scan inputs, which scan_en = 0 leaves
-# untimed, so it keeps the shift budget.
-set scan_edge [at_mean_arrival scan_clk]
-set_input_delay  {*}$scan_edge -max 8.0 [get_ports scan_in*]
-set_input_delay  {*}$scan_edge -min 0.0 [get_ports scan_in*]
+# Scan data: scan_in reaches only the SCD pins and keeps the shift budget, here against clk
+set_input_delay  {*}$core_edge -max 8.0 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min 0.0 [get_ports scan_in*]
 # scan_out shows the chain ends after a capture edge, and the tester strobes it
 # only in the shift that follows, at least one scan_clk period later
 set_max_delay 20.0 -to [get_ports scan_out*]

@@ -15,12 +15,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports {clk lite_clk}]
 
 # The group muxes pass scan_clk only while scan_en_q is 1, which needs the test-entry register at 1, and only the
-# fall of scan_mode clears that register; it holds 1 through every shift
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical *test_entered*] -filter "lib_pin_name == Q"]
+# fall of scan_mode clears that register: it holds 1 through every shift, so no path starts at it. (Case analysis on
+# its output would stop OpenSTA's clocks at every clock gate whose GATE is 0, although SCE opens it.)
+set_false_path -from [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *test_entered*]
 
-# With scan_en_q at 1 every scan flip-flop's SCE is 1, so it loads SCD alone (Liberty function SCE ? SCD : D), and
-# every clock gate's test enable holds it open whatever GATE is: no shift edge samples D or GATE, which keep no hold
-# relation here. Their setup paths stay timed.
+# While the chains shift, scan_en_q is 1 and every scan flip-flop's SCE is 1, so it loads SCD alone (Liberty
+# function SCE ? SCD : D), and every clock gate but the SRAMs' (whose GATE scan_mode holds at 0) is held open by
+# its test enable whatever GATE is: no shift edge samples D or GATE, which keep no hold relation here. Their setup
+# paths stay timed. make check-scan-enable proves that every SCE pin carries scan_en_q.
 set functional_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
 set gate_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
 set_false_path -hold -to [concat $functional_data_pins $gate_enable_pins]

@@ -118,6 +118,47 @@ definitions written in. They name internal pins, so they serve flat timing of
 the chip with the netlist and SPEF.
 
 The timing models carry no on-chip variation derate, so the chip applies its
-own derates to the block's arcs. They also hold arcs from scan_clk, which
-reaches the registers through the test clock multiplexers, so the chip keeps
-scan_clk logically exclusive with clk and lite_clk, as the block does.
+own derates to the block's arcs. They are written in the functional mode,
+with scan_clk held low, so they carry no arc from scan_clk; the chip holds
+scan_clk low outside product test.
+
+8. Timing modes and exceptions
+==============================
+
+Each mode fixes the test pins by case analysis and states the test protocol
+that it relies on. Every false path inside one clock rests on the argument in
+the table. The structural part of the SCE arguments, that every scan
+flip-flop's and clock gate's SCE pin carries scan_en_q through buffers and that
+scan_en_q is the AND of scan_en, scan_mode and the test-entry register, is
+checked on the final netlist by make check-scan-enable; the rest is the cells'
+Liberty functions and the test protocol, which no tool here checks.
+
+========== ====================================== ==================================================
+Mode       Exception                              Argument
+========== ====================================== ==================================================
+func       scan_clk, scan_mode, scan_en held at 0 the chip holds the test pins low outside product
+                                                  test
+func,      no path to any SCD pin                 scan_en at 0 gives scan_en_q at 0, so every scan
+capture                                           flip-flop's SCE is 0 and it loads D (Liberty
+                                                  function SCE ? SCD : D)
+capture    scan_clk held at 0, scan_mode 1,       the tester holds scan_clk low through the capture
+           scan_en 0                              cycles (scan and BIST description, 1.3, step 5)
+capture    scan_out: at most 20 ns, no hold       scan_out is strobed only in the next shift, at
+                                                  least one scan_clk period after the capture edge
+shift      clk and lite_clk held at 0             the tester stops the functional clocks in shift
+shift      no path from the test-entry register   the group clocks carry scan_clk only while
+                                                  scan_en_q is 1, which needs that register at 1,
+                                                  and only the fall of scan_mode clears it
+shift      no hold check at D and at clock gates' scan_en_q is 1 in shift, so every scan flip-flop
+           GATE                                   loads SCD and every clock gate but the SRAMs'
+                                                  (closed by scan_mode) is held open by SCE; setup
+                                                  stays timed
+shift      paths between group clocks at most     the chains stay inside their groups and SCE holds
+           20 ns                                  every flip-flop on SCD, so such a path is never
+                                                  sampled
+shift      functional ports at most 20 ns         the tester changes no functional input and strobes
+                                                  no functional output while the chains shift
+all        resets: bounded release, no hold       assertion is asynchronous; release passes the
+                                                  synchronizers (bypassed in test mode)
+========== ====================================== ==================================================
+

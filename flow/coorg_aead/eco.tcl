@@ -24,6 +24,8 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The old nets carry their routed parasitics; new ones are timed with no wire (EST-0027), so the drive round
+# (eco_drive.tcl) sizes the drivers again from extracted loads
 utl::report "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -39,12 +41,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The repairs read placement estimates on every net. With the routed parasitics on the old nets, the new ones had
-# none (EST-0027) and timed with no wire at all, so that repair_design drove 480 fF from buf_1 fanout buffers
-estimate_parasitics -placement
-utl::report "Placement estimates before the repairs"
-report_worst_slack -max
-report_worst_slack -min
 
 # ---------------------------------------------------------------------------
 # Clock buffers at the fanout limit
