@@ -62,20 +62,23 @@ route: $(SRAM_VIEWS)
 ECO_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links.txt \
 	ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.2
 
-# Three rounds: repairs, chain-link delays and grid clean-up; drivers sized to their extracted loads; clock gate
-# drive and late port branches
+# First round: repairs, chain-link delays and grid clean-up; its output takes the place of 5_route for the final
+# stage (run 014)
 .PHONY: eco eco-drive eco-clock
 eco: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_4_routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
-	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_5_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	$(MAKE) eco-drive
-	$(MAKE) eco-clock
+	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
+# Trial rounds, not yet in the chain (run 015): drivers sized to their extracted loads, then clock gate drive and
+# late port branches. Each reads the round before it and writes a database of its own.
 eco-drive: $(SRAM_VIEWS)
-	$(ECO_ENV) ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco_drive $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_drive.tcl RUN_LOG_NAME_STEM=5_6_eco_drive
+	$(ECO_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_6_eco_drive $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_drive.tcl RUN_LOG_NAME_STEM=5_6_eco_drive
 
 eco-clock: $(SRAM_VIEWS)
-	$(ECO_ENV) ECO_INPUT=5_6_eco_drive ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock
+	$(ECO_ENV) ECO_INPUT=5_6_eco_drive ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links_clock.txt \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_7_eco_scan
+	$(ECO_ENV) ECO_INPUT=5_6_eco_drive ECO_OUTPUT=5_7_eco_clock ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links_clock.txt \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock
 
 finish: $(SRAM_VIEWS)
 	$(ORFS) do-finish do-gds

@@ -16,9 +16,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # scan_en at 0 holds every scan flip-flop's SCE at 0 through scan_en_q, and such a flip-flop then loads D alone
-# (Liberty function SCE ? SCD : D), so no edge of this mode samples SCD: the chain links and scan_in carry no path
+# (Liberty function SCE ? SCD : D), so no capture edge samples SCD; the next shift edge does, a scan_clk period
+# later at the earliest. That period bounds the chain links, some of which start at SRAM capture registers that
+# are not clocked in test mode.
 set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
-set_false_path -to $scan_data_pins
+set_max_delay 20.0 -to $scan_data_pins
+
+# No capture edge samples SCD, so the chain links keep no hold relation
+set_false_path -hold -to $scan_data_pins
 
 # ---------------------------------------------------------------------------
 # Port budgets, from the mean clock arrival at the registers

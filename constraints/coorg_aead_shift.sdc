@@ -15,9 +15,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports {clk lite_clk}]
 
 # The group muxes pass scan_clk only while scan_en_q is 1, which needs the test-entry register at 1, and only the
-# fall of scan_mode clears that register: it holds 1 through every shift, so no path starts at it. (Case analysis on
-# its output would stop OpenSTA's clocks at every clock gate whose GATE is 0, although SCE opens it.)
-set_false_path -from [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *test_entered*]
+# fall of scan_mode clears that register: it holds 1 through every shift
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical *test_entered*] -filter "lib_pin_name == Q"]
+
+# The SRAM capture gates' GATE is 0 in test mode, but SCE (scan_en_q) holds them open while the chains shift.
+# OpenSTA reads such a gate as closed and clocks none of its registers, so the open gate is stated on GATE.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical *u_capture_gate*] -filter "lib_pin_name == GATE"]
 
 # While the chains shift, scan_en_q is 1 and every scan flip-flop's SCE is 1, so it loads SCD alone (Liberty
 # function SCE ? SCD : D), and every clock gate but the SRAMs' (whose GATE scan_mode holds at 0) is held open by
@@ -85,8 +88,10 @@ set held_outputs [get_ports {s_axis_* m_axis_* key_* trng_* s_axil_* irq} -filte
 set_input_delay  {*}$held_edge 0.0 $held_inputs
 set_output_delay {*}$held_edge 0.0 $held_outputs
 
-# The tester changes no functional input and strobes no functional output while the chains shift; one shift period bounds them
+# The tester changes no functional input while the chains shift; one shift period bounds them
 set_max_delay 20.0 -from $held_inputs
+
+# The tester strobes no functional output while the chains shift; one shift period bounds them
 set_max_delay 20.0 -to $held_outputs
 
 # ---------------------------------------------------------------------------

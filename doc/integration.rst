@@ -138,17 +138,23 @@ Mode       Exception                              Argument
 ========== ====================================== ==================================================
 func       scan_clk, scan_mode, scan_en held at 0 the chip holds the test pins low outside product
                                                   test
-func,      no path to any SCD pin                 scan_en at 0 gives scan_en_q at 0, so every scan
-capture                                           flip-flop's SCE is 0 and it loads D (Liberty
+func       no path to any SCD pin                 scan_en at 0 gives scan_en_q at 0, so every scan
+                                                  flip-flop's SCE is 0 and it loads D (Liberty
                                                   function SCE ? SCD : D)
+capture    paths to SCD at most 20 ns, no hold    as in func no capture edge samples SCD; the next
+                                                  shift edge does, a scan_clk period later at the
+                                                  earliest
 capture    scan_clk held at 0, scan_mode 1,       the tester holds scan_clk low through the capture
            scan_en 0                              cycles (scan and BIST description, 1.3, step 5)
 capture    scan_out: at most 20 ns, no hold       scan_out is strobed only in the next shift, at
                                                   least one scan_clk period after the capture edge
 shift      clk and lite_clk held at 0             the tester stops the functional clocks in shift
-shift      no path from the test-entry register   the group clocks carry scan_clk only while
+shift      test-entry register held at 1          the group clocks carry scan_clk only while
                                                   scan_en_q is 1, which needs that register at 1,
                                                   and only the fall of scan_mode clears it
+shift      SRAM capture gates' GATE held at 1     their GATE is 0 in test mode, but SCE holds them
+                                                  open; OpenSTA reads a gate with GATE at 0 as
+                                                  closed whatever SCE is
 shift      no hold check at D and at clock gates' scan_en_q is 1 in shift, so every scan flip-flop
            GATE                                   loads SCD and every clock gate but the SRAMs'
                                                   (closed by scan_mode) is held open by SCE; setup

@@ -26,4 +26,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 011   011_release_tree.rst     clock tree     -2.08     -321       0.03       -          -          -              release: branches balanced, repair chains taken out
 012   012_release_route.rst    global route   -1.352    -264.7     0.03       0          -          -              release: offset unit B spans both columns
 013   013_release_signoff.rst  sign-off       -4.556    -1016      -10.18     0          0 router   1,319,325 std  release GDS; SIGNOFF FAIL on timing, drop open
+014   014_eco_constraints.rst  sign-off       -3.098    -834.6     -0.071     0          0 deck     1,336,774 std  first ECO round, test-mode constraints; drc, crossings, gatesim pass
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

@@ -199,9 +199,31 @@ dict for {name master} $weak_drivers {
 utl::report "Clock: $buffered 16x buffers after gates and delay cells, $sized buffers sized to 16x"
 
 # ---------------------------------------------------------------------------
-# Hold after the clock changes
+# Hold after the clock changes, and the chain links that miss hold in shift
 # ---------------------------------------------------------------------------
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# eco_scan.tcl lists the links of this database; each gets a delay cell on its SCD pin, which only shift uses
+set hold_index 0
+foreach inst [$block getInsts] {
+    if {[regexp {^hold(\d+)$} [$inst getName] -> number]} {
+        set hold_index [expr {max($hold_index, $number + 1)}]
+    }
+}
+set links [open $::env(ECO_SCAN_LINKS)]
+set link_count 0
+foreach line [split [read $links] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line pin_name slack
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin_name] \
+        -buffer_name hold$hold_index -net_name hold${hold_index}_net
+    incr hold_index
+    incr link_count
+}
+close $links
+utl::report "Shift: $link_count chain links delayed"
 
 # ---------------------------------------------------------------------------
 # Legal places, then the changed nets routed again

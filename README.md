@@ -7,52 +7,57 @@ first-order domain-oriented masking, with eight masked tower-field S-box
 lanes, four blocks in flight, a Trivium keystream reseeded from the chip's
 TRNG, full scan in four staggered shift groups and memory BIST.
 
-![Routed layout, release run 013](doc/layout.png)
+![Routed layout, run 014](doc/layout.png)
 
-The picture shows the GDS of the release run (runs 011 to 013): the two SRAM
-columns with their Metal5 grids, band D of round datapath cells between the
-round-key rows, the share bands above and below, and the three channels.
+The picture shows the GDS of run 014 (the release run of runs 011 to 013 with
+the first ECO round): the two SRAM columns with their Metal5 grids, band D of
+round datapath cells between the round-key rows, the share bands above and
+below, and the three channels.
 
 ## Status
 
 The block is not signed off. The RTL is frozen (section 9.2 of the
-specification). The release run, the Makefile's stages in a clean clone, built
-the block to GDS: global routing without overflow, detailed routing without
-violation, and the GDS with no TopMetal2 shape (runs 011 to 013). The
-project's layout checks pass, and the scan shift simulation passes on all 16
-chains of the final netlist. The sign-off command's whole run on that GDS
-gave SIGNOFF FAIL: timing (slack, electrical, crossings, clocks, sdc), the scan runs of
-the bench on the final netlist and the shift workload's drop are open, with
-their figures and causes in signoff/pending and run 013. LVS, the
-functional drop (0.68%), equivalence and RTL matching pass, and mutants stay
-open at 24 of 30. The kit's DRC deck (main and extra rules) and the goals,
-faults and record checks of that run had not finished when this README was
-written, so no DRC result of the sign-off command is claimed here. The figures below come from the commit that carries this README and
-from the runs named in the table.
+specification). The release database (runs 011 to 013) went through one ECO
+round on the routed database (run 014: grid clean-up under one strap, repair,
+hold buffers, shift-mode chain-link delays) and the final stage again. The
+sign-off command's whole run on that GDS (run 014) gave SIGNOFF FAIL, with
+drc, lvs, gatesim, crossings, equiv, rtl, power, ir, coverage and goals
+passing. Open: setup timing (-3.098 ns at func slow), electrical limits,
+clock slew behind clock gates and the port skew of five key-port registers,
+mutants (24 of 30), and the record file. The test-mode constraints were
+reworked after that run; their timing checks on the same database are in
+run 015. Two further ECO rounds (driver sizing and clock drive) are written
+and were started, but are not part of the signed flow yet (run 015). The
+figures below come from the commit that carries this README and from the
+runs named in the table.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -4.556 ns (SRAM address net), removal -3.770 ns, hold -10.18 ns at scan_in to SCD; open | run 013, sign-off slack |
-| Capture and shift | setup and hold met at slow and fast | capture setup -3.326 ns at slow; open | run 013, sign-off slack |
-| Electrical limits | Liberty and SDC limits | 330 slew and 200 capacitance misses at slow; open | run 013, sign-off electrical |
+| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -3.098 ns (1,311 endpoints; weak drivers on long nets); hold met at slow; open | run 014, sign-off slack |
+| Capture and shift | setup and hold met at slow and fast | capture setup -2.773 ns at slow; shift hold -0.071 ns at fast; open | run 014, sign-off slack |
+| Electrical limits | Liberty and SDC limits | 179 slew and 125 capacitance misses at slow; open | run 014, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.6 ns, clock slew 150 ps | scan_clk port skew up to 2.8 ns in func and capture, slew 815 ps at typical behind gates; open | run 013, sign-off clocks |
-| Routing | no overflow, no violation, no open or short | 0 overflow, 0 violations, sign-off routing and antenna pass | runs 012, 013 |
-| Equivalence | final netlist equal to the synthesized one | pass | sign-off equiv |
-| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 013 |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.606 ns at five key-port registers; slew 778 ps at typical at 160 pins behind clock gates; open | run 014, sign-off clocks |
+| Crossings | every crossing listed with its scheme | pass, 7 of 7 | run 014, sign-off crossings |
+| Routing | no overflow, no violation, no open or short | 0 overflow, 0 violations, sign-off routing and antenna pass | runs 012, 014 |
+| DRC | the kit's deck, main and extra rules | pass | run 014, sign-off drc |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 014, sign-off lvs |
+| Equivalence | final netlist equal to the synthesized one | pass | run 014, sign-off equiv |
+| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 014 |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
 | COLM0 rate, 8 lanes | 40 cycles per block | 40.000 | bench test=workload_colm |
 | Cells | about 31,000, at most 62,000 | 55,055 synthesized; sign-off size pass | run 001 |
-| Utilization | 56% | 55.9% outline, 64.9% final with tree, repair and taps | run 013 |
-| Scan groups and chains | four quarters, 16 chains within 5% | 2,280 per group, 16 chains of 570 | run 013 |
-| Scan shift simulation | every chain of the final netlist | 16 of 16 | run 013 |
-| Hold buffers | under 8% of cell area, func and shift together | 1.72% | run 013 |
-| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.68% VDD, 0.69% VSS at 117 mW; shift workload not measured (its bench run fails on the final netlist) | sign-off ir, run 013 |
+| Utilization | 56% | 55.9% outline, 65.4% final with tree, repairs and taps | run 014 |
+| Scan groups and chains | four quarters, 16 chains within 5% | 2,280 per group, 16 chains of 570 | run 014 |
+| Scan shift simulation | every chain of the final netlist | 16 of 16 | run 014 |
+| Scan enable structure | every SCE pin on scan_en_q | pass (9,286 pins, one SRAM clock gate tied low by design) | run 014, make check-scan-enable |
+| Hold buffers | under 8% of cell area, func and shift together | 2.78% | run 014 |
+| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 117 mW; shift workload 0.53% at 104 mW | run 014, sign-off ir |
 | Bench on RTL | 12 runs pass | 12 of 12 | sign-off bench |
-| Bench on the netlists | every run passes | synthesized 12 of 12, final 10 of 12 (test=scan and test=shift_power fail; open) | sign-off gatesim, run 013 |
+| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 014, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.2%, branches 98.8% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 24 of 30 (open), 17 of 20 control | sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 7.074 ns slow, 2.796 ns fast | `make views`, run 013 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 7.004 ns slow, 2.767 ns fast | `make views`, run 014 |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
 depart from the plan:
@@ -93,7 +98,9 @@ depart from the plan:
     make test-model     # model tests (pytest)
     make unit           # unit benches that pass (three more run by name)
     make synth floorplan place check-floorplan
-    make cts route finish
+    make cts route eco finish
+    make eco-drive eco-clock   # trial ECO rounds on the routed database, not yet in the chain (run 015)
+    make check-scan-enable     # every SCE pin on scan_en_q, and scan_en_q the AND of its three inputs
     make check-layout   # hold buffers, utilization, scan groups, gating, taps, clock slew, GDS layers
     make views          # GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode
     make ci             # what continuous integration runs
