@@ -90,12 +90,6 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["capture"]
 reason = "in test mode the synchronizers are bypassed, so that the tester drives the resets directly; it changes them only with every clock stopped (test protocol)"
 
-[[crossing]]
-scheme = "static"
-from = ["u_test_control.test_entered"]
-modes = ["capture"]
-reason = "set by the one scan_clk pulse that ends the test-entry clear, before any shift or capture, and cleared only when scan_mode falls"
-
 # ---------------------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------------------
