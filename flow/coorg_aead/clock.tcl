@@ -84,11 +84,7 @@ report_clock_arrivals "tree with lead and lite match" $sram_clock_pins
 # Global routing reads setup about 0.6 ns worse than the placement estimate, so repair aims above zero here
 repair_timing_helper -setup -setup_margin 0.2
 report_worst_slack -max
-# SCE holds every flip-flop on D in this mode, so the chains' SCD pins carry no hold relation; scan_clk reaches the
-# groups only through the muxes' consensus terms and never runs with clk. Both would otherwise take hold buffers.
-set_false_path -hold -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == SCD"]
-set_false_path -hold -from [get_clocks scan_clk]
-set_false_path -hold -to [get_clocks scan_clk]
+# The functional SDC holds scan_clk low and drops the chains' SCD paths, so this repair sees functional hold only
 repair_timing_helper -hold
 report_worst_slack -max
 

@@ -13,19 +13,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 
-# In shift every scan flip-flop takes SCD, but scan_en_q passes the test-entry register, so the SDC's case analysis
-# stops short of SCE and the functional paths between the staggered groups keep hold checks of up to half a period.
-# No shift edge samples D, nor a clock gate's GATE while SCE holds it open, so the repair session drops those checks;
-# the chains and scan ports keep theirs.
+# The shift SDC holds the test-entry register at 1 and drops hold at D and at the clock gates' GATE, which no shift
+# edge samples; the chains and scan ports keep their checks. Functional outputs are not strobed while the chains
+# shift, so the repair session drops their hold checks as well.
 set mode [file rootname [file tail $::env(HOLD_SDC)]]
 if {$mode eq "coorg_aead_shift"} {
-    set_false_path -hold -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"]
-    set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
-
-    # Functional outputs are not strobed while the chains shift, and the clear's release by the test-entry register
-    # happens once, before the first shift edge reaches a register
     set_false_path -hold -to [get_ports {s_axis_* m_axis_* key_* trng_* s_axil_* irq} -filter "direction == output"]
-    set_false_path -hold -from [get_cells -hierarchical *test_entered*]
 
     # OpenSTA traces a generated clock's latency through any path from its source, here through the test-entry
     # register and the scan_en_q tree into the mux selects, 10 ns late; the group clocks are taken as combinational
@@ -38,14 +31,6 @@ if {$mode eq "coorg_aead_shift"} {
     set_propagated_clock [all_clocks]
 }
 
-# In capture the tester pulses clk alone and SCE holds every flip-flop on D. scan_clk still reaches the group
-# registers through each mux's consensus term, so the SDC keeps hold and removal checks on scan_clk and the chains'
-# SCD pins of up to 7.6 ns that no capture cycle exercises.
-if {$mode eq "coorg_aead_capture"} {
-    set_false_path -hold -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == SCD"]
-    set_false_path -hold -from [get_clocks scan_clk]
-    set_false_path -hold -to [get_clocks scan_clk]
-}
 estimate_parasitics -placement
 
 utl::report "Hold before repair in [file rootname [file tail $::env(HOLD_SDC)]]"
