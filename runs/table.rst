@@ -27,4 +27,6 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 012   012_release_route.rst    global route   -1.352    -264.7     0.03       0          -          -              release: offset unit B spans both columns
 013   013_release_signoff.rst  sign-off       -4.556    -1016      -10.18     0          0 router   1,319,325 std  release GDS; SIGNOFF FAIL on timing, drop open
 014   014_eco_constraints.rst  sign-off       -3.098    -834.6     -0.071     0          0 deck     1,336,774 std  first ECO round, test-mode constraints; drc, crossings, gatesim pass
+015   015_signoff.rst          sign-off       -3.098    -834.6     -0.567     0          0 deck     1,336,774 std  run 014's GDS, reworked constraints; SIGNOFF OPEN, record written
+016   016_drive_trial.rst      sign-off part  -2.768    -67.1      -0.549     0          -          -              trial driver round; new hold misses, one antenna miss
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

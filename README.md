@@ -18,30 +18,36 @@ below, and the three channels.
 
 The block is not signed off. The RTL is frozen (section 9.2 of the
 specification). The release database (runs 011 to 013) went through one ECO
-round on the routed database (run 014: grid clean-up under one strap, repair,
-hold buffers, shift-mode chain-link delays) and the final stage again. The
-sign-off command's whole run on that GDS (run 014) gave SIGNOFF FAIL, with
-drc, lvs, gatesim, crossings, equiv, rtl, power, ir, coverage and goals
-passing. Open: setup timing (-3.098 ns at func slow), electrical limits,
-clock slew behind clock gates and the port skew of five key-port registers,
-mutants (24 of 30), and the record file. The test-mode constraints were
-reworked after that run; their timing checks on the same database are in
-run 015. Two further ECO rounds (driver sizing and clock drive) are written
-and were started, but are not part of the signed flow yet (run 015). The
-figures below come from the commit that carries this README and from the
-runs named in the table.
+round on the routed database and the final stage again (run 014: grid
+clean-up under one strap, repair, hold buffers, shift-mode chain-link delays).
+The test-mode constraints were then reworked (run 015), and the sign-off
+command's whole run on run 014's GDS with those constraints (run 015) gave
+SIGNOFF OPEN: every check that fails is on the pending list. Passing: lock, design, size, placement, structure, bench,
+antenna, grid, crossings, coverage, equiv, macros, parasitics, corners,
+gatesim, power, ir (both workloads), rtl, exceptions, sdc, constrained,
+routing, lvs, drc (main and extra rules) and goals. Open, with figures and causes in
+signoff/pending: setup timing (-3.098 ns at func slow, weak drivers on long
+nets), electrical limits, clock slew behind clock gates and the port skew of
+five key-port registers, hold on 54 shift chain links from SRAM capture
+registers, and mutants (24 of 30). The run recorded its figures in
+runs/signoff.csv. Two further ECO rounds (driver sizing and
+clock drive) are written; the driver round was routed in a trial (run 016):
+it took setup at func slow to -2.768 ns on 261 endpoints, but left new hold
+misses and one antenna miss, so it is not part of the signed flow. The figures below come from the commit
+that carries this README and from the runs named in the table.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -3.098 ns (1,311 endpoints; weak drivers on long nets); hold met at slow; open | run 014, sign-off slack |
-| Capture and shift | setup and hold met at slow and fast | capture setup -2.773 ns at slow; shift hold -0.071 ns at fast; open | run 014, sign-off slack |
+| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -3.098 ns (1,311 endpoints; weak drivers on long nets); hold -0.007 ns at fast; open | run 015, sign-off slack |
+| Capture and shift | setup and hold met at slow and fast | capture setup -2.773 ns at slow; shift hold -0.567 ns at slow on 54 chain links; open | run 015, sign-off slack |
 | Electrical limits | Liberty and SDC limits | 179 slew and 125 capacitance misses at slow; open | run 014, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
 | Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.606 ns at five key-port registers; slew 778 ps at typical at 160 pins behind clock gates; open | run 014, sign-off clocks |
-| Crossings | every crossing listed with its scheme | pass, 7 of 7 | run 014, sign-off crossings |
+| Crossings | every crossing listed with its scheme | pass | run 015, sign-off crossings |
+| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 015 |
 | Routing | no overflow, no violation, no open or short | 0 overflow, 0 violations, sign-off routing and antenna pass | runs 012, 014 |
-| DRC | the kit's deck, main and extra rules | pass | run 014, sign-off drc |
-| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 014, sign-off lvs |
+| DRC | the kit's deck, main and extra rules | pass | runs 014, 015, sign-off drc |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | runs 014, 015, sign-off lvs |
 | Equivalence | final netlist equal to the synthesized one | pass | run 014, sign-off equiv |
 | Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 014 |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
@@ -79,6 +85,13 @@ depart from the plan:
 - The tree builder's insertion-delay mode padded every branch to about 10 ns,
   so the tree is built without it and balanced by a script afterwards
   (flow/coorg_aead/balance.tcl, run 010).
+- The test clock multiplexers carry a consensus term (functional AND test
+  clock), so case analysis on their select leaves scan_clk reaching every
+  register. func and capture hold the scan_clk port at 0, as the chip and the
+  tester do; case analysis on the consensus gates' pins stopped OpenSTA's
+  power analysis with a crash (runs 014, 015).
+- Timing closure runs as ECO rounds on the routed database (make eco and the
+  trial rounds), since a run from placement to GDS takes about five hours.
 - No published COLM0 test vector was available. COLM0 is checked against the
   project's reference model, whose COLM0 part rests on round trips,
   single-bit rejection and a second closed form of the masks.
@@ -99,7 +112,7 @@ depart from the plan:
     make unit           # unit benches that pass (three more run by name)
     make synth floorplan place check-floorplan
     make cts route eco finish
-    make eco-drive eco-clock   # trial ECO rounds on the routed database, not yet in the chain (run 015)
+    make eco-drive eco-clock   # trial ECO rounds on the routed database, not yet in the chain (run 016)
     make check-scan-enable     # every SCE pin on scan_en_q, and scan_en_q the AND of its three inputs
     make check-layout   # hold buffers, utilization, scan groups, gating, taps, clock slew, GDS layers
     make views          # GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode
