@@ -22,19 +22,21 @@ round on the routed database and the final stage again (run 014: grid
 clean-up under one strap, repair, hold buffers, shift-mode chain-link delays).
 The test-mode constraints were then reworked (run 015), and the sign-off
 command's whole run on run 014's GDS with those constraints (run 015) gave
-SIGNOFF OPEN: every check that fails is on the pending list. Passing: lock, design, size, placement, structure, bench,
-antenna, grid, crossings, coverage, equiv, macros, parasitics, corners,
-gatesim, power, ir (both workloads), rtl, exceptions, sdc, constrained,
-routing, lvs, drc (main and extra rules) and goals. Open, with figures and causes in
-signoff/pending: setup timing (-3.098 ns at func slow, weak drivers on long
+SIGNOFF OPEN: every check that fails is on the pending list. Passing:
+lock, design, size, placement, structure, bench, antenna, grid, crossings,
+coverage, equiv, macros, parasitics, corners, gatesim, power, ir (the OCB
+workload; the shift workload passed in a run of power and ir alone), rtl,
+exceptions, sdc, constrained, routing, lvs, drc (main and extra rules) and
+goals. Open, with figures and causes in signoff/pending: setup timing (-3.098 ns at func slow, weak drivers on long
 nets), electrical limits, clock slew behind clock gates and the port skew of
 five key-port registers, hold on 54 shift chain links from SRAM capture
 registers, and mutants (24 of 30). The run recorded its figures in
-runs/signoff.csv. Two further ECO rounds (driver sizing and
-clock drive) are written; the driver round was routed in a trial (run 016):
-it took setup at func slow to -2.768 ns on 261 endpoints, but left new hold
-misses and one antenna miss, so it is not part of the signed flow. The figures below come from the commit
-that carries this README and from the runs named in the table.
+runs/signoff.csv. Two further ECO rounds (driver sizing and clock drive) are
+written; the driver round was routed in a trial (run 016): it took setup at
+func slow to -2.768 ns on 261 endpoints, but left new hold misses and one
+antenna miss, so it is not part of the signed flow. The figures below come
+from the commit that carries this README and from the runs named in the
+table.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
