@@ -29,6 +29,10 @@ crossing entry for the test-entry scan_clk is held at 0 in capture, so the regis
 register removed                  starts no crossing
 ================================= ===================================================== ==========================
 
+OpenSTA warns (STA-1521) at each SRAM capture gate in shift that the stated
+value 1 on GATE differs from the propagated 0; that difference is the point
+of the statement, since the gate's output follows SCE there.
+
 Timing checks with these constraints (run 014's database):
 
 ============ ======== ==================================================================================
