@@ -70,7 +70,8 @@ eco: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 # Trial rounds, not yet in the chain (run 016): drivers sized to their extracted loads, then clock gate drive and
-# late port branches. Each reads the round before it and writes a database of its own.
+# late port branches (that script stops before its changes, see run 016). Each reads the round before it and
+# writes a database of its own.
 eco-drive: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_6_eco_drive $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_drive.tcl RUN_LOG_NAME_STEM=5_6_eco_drive
 

@@ -46,3 +46,13 @@ because the resized nets kept their old parasitics. The round stays a trial:
 the next one needs its timing read from parasitics of the changed nets
 (global-route estimates or a second extraction) before hold repair, and the
 chain links from SRAM capture registers in its shift analysis.
+
+Clock round
+===========
+
+make eco-clock was started on this round's database. Its shift analysis
+listed 290 chain links under 0.05 ns of hold (worst -0.80 ns). The session
+then found no register clock pin over 0.22 ns at slow, although the sign-off
+command counts 160 over 150 ps at typical, so its detection of slow clock
+edges does not work as written; and it stopped at all_fanout, which this
+OpenSTA does not provide. The clock round is not evaluated.

@@ -34,7 +34,8 @@ registers, and mutants (24 of 30). The run recorded its figures in
 runs/signoff.csv. Two further ECO rounds (driver sizing and clock drive) are
 written; the driver round was routed in a trial (run 016): it took setup at
 func slow to -2.768 ns on 261 endpoints, but left new hold misses and one
-antenna miss, so it is not part of the signed flow. The figures below come
+antenna miss, so it is not part of the signed flow; the clock round's
+script stopped at its first run and is not evaluated. The figures below come
 from the commit that carries this README and from the runs named in the
 table.
 
