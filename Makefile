@@ -69,17 +69,40 @@ eco: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_4_routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
 	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
-# Trial rounds, not yet in the chain (run 016): drivers sized to their extracted loads, then clock gate drive and
-# late port branches (that script stops before its changes, see run 016). Each reads the round before it and
-# writes a database of its own.
+# Second round: drivers sized to their extracted loads (run 016)
 eco-drive: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_6_eco_drive $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_drive.tcl RUN_LOG_NAME_STEM=5_6_eco_drive
 
+# Trial round, not in the chain: clock gate drive and late port branches (stops before its changes, see run 016)
 eco-clock: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_6_eco_drive ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links_clock.txt \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_7_eco_scan
 	$(ECO_ENV) ECO_INPUT=5_6_eco_drive ECO_OUTPUT=5_7_eco_clock ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links_clock.txt \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock
+
+# Closing round (run 017), four sessions at the slow, fast and typical corners: scan port buffers, drivers and
+# clock drive in the functional mode; capture setup sizing and its hold list; the shift hold list; delay cells,
+# functional hold and routing. Each session reads the routed extraction for the nets that no session before it
+# changed, with the capacitance of the slow and fast corners scaled to their maximum and minimum RC. Its output
+# takes the place of 5_route for the final stage.
+CLOSE_ENV = $(ECO_ENV) ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_close.spef ECO_CHANGED=$(CURDIR)/$(OBJECTS)/eco_close_changed.txt \
+	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06
+CLOSE_ORFS = $(ORFS) CORNERS="slow fast typ"
+CLOSE_HOLD = $(CURDIR)/$(OBJECTS)/eco_close_hold
+
+.PHONY: eco-close
+eco-close: $(SRAM_VIEWS)
+	$(CLOSE_ENV) ECO_INPUT=5_6_eco_drive ECO_OUTPUT=5_7_close_drive \
+		$(CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_drive.tcl RUN_LOG_NAME_STEM=5_7_close_drive
+	$(CLOSE_ENV) ECO_MODE=capture ECO_MODE_SDC=$(CURDIR)/constraints/$(DESIGN)_capture.sdc ECO_HOLD_LIST=$(CLOSE_HOLD)_capture.txt \
+		ECO_INPUT=5_7_close_drive ECO_OUTPUT=5_7_close_capture \
+		$(CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_test.tcl RUN_LOG_NAME_STEM=5_7_close_capture
+	$(CLOSE_ENV) ECO_MODE=shift ECO_MODE_SDC=$(CURDIR)/constraints/$(DESIGN)_shift.sdc ECO_HOLD_LIST=$(CLOSE_HOLD)_shift.txt \
+		ECO_INPUT=5_7_close_capture ECO_OUTPUT=5_7_close_shift \
+		$(CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_test.tcl RUN_LOG_NAME_STEM=5_7_close_shift
+	$(CLOSE_ENV) ECO_HOLD_LISTS="$(CLOSE_HOLD)_capture.txt $(CLOSE_HOLD)_shift.txt" \
+		ECO_INPUT=5_7_close_shift ECO_OUTPUT=5_route \
+		$(CLOSE_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_route.tcl RUN_LOG_NAME_STEM=5_8_close_route
 
 finish: $(SRAM_VIEWS)
 	$(ORFS) do-finish do-gds
@@ -239,6 +262,8 @@ signoff:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) eco
+	$(MAKE) eco-drive
+	$(MAKE) eco-close
 	$(MAKE) finish
 	status=0; \
 	$(MAKE) views || status=1; \

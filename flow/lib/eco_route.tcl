@@ -2,8 +2,8 @@
 # eco_route.tcl: detailed routing of an ECO round
 # ---------------------------------------------------------------------------
 # The router does not read back some wires that an earlier incremental round wrote (DRT-1010, a non-orthogonal
-# segment on a pin's jog). Their nets are named in the log; their wires are taken out, the nets are marked for
-# global routing by a reconnection, and the round is routed again.
+# segment on a pin's jog). Their nets are named in the log; their wires are taken out and the round is routed
+# again on the session's global routes. A second global routing cycle for them rerouted the whole die (run 016).
 proc eco_detailed_route {route_args log_file} {
     set block [ord::get_db_block]
     set redone {}
@@ -23,7 +23,6 @@ proc eco_detailed_route {route_args log_file} {
             error $message
         }
         utl::report "Route: [dict size $unread] nets with wires the router cannot read are routed again"
-        global_route -start_incremental
         foreach name [dict keys $unread] {
             dict set redone $name 1
             set net [$block findNet $name]
@@ -34,13 +33,7 @@ proc eco_detailed_route {route_args log_file} {
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
-            set iterm [lindex [$net getITerms] 0]
-            if {$iterm ne ""} {
-                $iterm disconnect
-                $iterm connect $net
-            }
         }
-        global_route -end_incremental
     }
     error "eco_detailed_route: routing failed after $attempt attempts"
 }

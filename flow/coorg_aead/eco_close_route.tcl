@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# eco_close_route.tcl: hold in every mode, then routing
+# ---------------------------------------------------------------------------
+# Last session of the closing round. The test modes' hold lists get delay cells first: a chain link (SCD) takes
+# them on its own pin, which only shift uses; a data pin takes them only where the functional setup slack at the
+# pin leaves room. Functional hold repair follows, then global and detailed routing of every changed net.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] .. lib query.tcl]
+source [file join [file dirname [file normalize [info script]]] .. lib eco_lib.tcl]
+source [file join [file dirname [file normalize [info script]]] .. lib eco_route.tcl]
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+
+eco_read_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+eco_report "Functional mode before hold"
+
+set before [eco_snapshot]
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Delay cells for the test modes' hold lists
+# ---------------------------------------------------------------------------
+# One dlygate4sd3_1 gives about 0.25 ns at fast, 0.35 at typical and 0.55 at slow: the count covers the worst
+# slack at the fast corner's delay, at most three. A data pin takes a cell only while its functional setup slack
+# stays above the slow corner's delay of the cells plus the margin.
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_index   [eco_next_index close_hold]
+set delayed      {}
+set refused      {}
+set ports        {}
+foreach list_file [split $::env(ECO_HOLD_LISTS) " "] {
+    set file [open $list_file]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line pin_name slack lib_pin
+        if {[dict exists $delayed $pin_name]} {
+            continue
+        }
+        # Output ports are held by the sign-off command's port budgets, not by delay cells here
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            dict set ports $pin_name $slack
+            continue
+        }
+        set cells [expr {min(3, int(ceil(($hold_margin - $slack) / 0.25)))}]
+        if {$lib_pin ne "SCD"} {
+            set setup_slack [get_property $pin slack_max]
+            set cells [expr {min($cells, int(floor(($setup_slack - $setup_margin) / 0.55)))}]
+            if {$cells < 1} {
+                dict set refused $pin_name $setup_slack
+                continue
+            }
+        }
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+                -buffer_name close_hold$hold_index -net_name close_hold${hold_index}_net
+            incr hold_index
+        }
+        dict set delayed $pin_name $cells
+    }
+    close $file
+}
+utl::report "Hold: [dict size $delayed] test-mode endpoints delayed, [dict size $refused] left for want of setup slack, [dict size $ports] ports not delayed"
+dict for {name setup_slack} $refused {
+    utl::report [format "Hold: %s not delayed, functional setup slack %.3f ns" $name $setup_slack]
+}
+
+# ---------------------------------------------------------------------------
+# Functional hold, then setup by sizing
+# ---------------------------------------------------------------------------
+repair_timing -hold -hold_margin $hold_margin -verbose
+# Buffering is allowed, but on at most 0.5% of the cells: the last misses after the drive session sit behind gates
+# that have no larger size (an xnor2_1 on 153 fF into the key store's SRAM address)
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -max_buffer_percent 0.5 -verbose
+eco_report "Functional mode after the hold changes, estimates on changed nets"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Clock pins over 150 ps at the typical corner
+set slow_clock_pins 0
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [lindex [[lindex [$pin vertices] 0] slew_scenes_string rise [sta::find_scene typ] max 0 4] 0]
+    if {$slew > 0.150} {
+        incr slow_clock_pins
+    }
+}
+utl::report "Clock: $slow_clock_pins register clock pins over 150 ps at typical"
+
+# ---------------------------------------------------------------------------
+# Legal places; global routing of every changed net
+# ---------------------------------------------------------------------------
+eco_legalize $before
+set changed [eco_open_changed $before [eco_read_names $::env(ECO_CHANGED)]]
+eco_write_names $::env(ECO_CHANGED) $changed
+utl::report "Route: [dict size $changed] nets changed in the closing round"
+global_route -end_incremental
+utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
+
+# ---------------------------------------------------------------------------
+# Detailed routing, with antenna repair
+# ---------------------------------------------------------------------------
+# The sign-off checker read a ratio of 201.8 on a net that the flow's checker passed (run 016), so repair takes a
+# margin of 10%
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_8_close_route_drc.rpt -verbose 1]
+set route_log [file join $::env(LOG_DIR) 5_8_close_route.log]
+eco_detailed_route $route_args $route_log
+set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+repair_antennas -ratio_margin 10
+set diodes_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+utl::report "Antenna: [expr {$diodes_after - $diodes_before}] diodes added at a 10% margin"
+set antenna_round 0
+while {($diodes_after > $diodes_before || [check_antennas]) && $antenna_round < 3} {
+    eco_detailed_route $route_args $route_log
+    set diodes_before $diodes_after
+    if {[check_antennas]} {
+        repair_antennas -ratio_margin 10
+        set diodes_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+    }
+    incr antenna_round
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
