@@ -102,6 +102,30 @@ eco_legalize $before
 set changed [eco_open_changed $before [eco_read_names $::env(ECO_CHANGED)]]
 eco_write_names $::env(ECO_CHANGED) $changed
 utl::report "Route: [dict size $changed] nets changed in the closing round"
+
+# The router cannot read back some wires that earlier rounds wrote at SRAM pins and ports (DRT-1010, a
+# non-orthogonal jog): 174 nets in this round's first attempts, each on an SRAM pin or a port, and each attempt named
+# only some of them. Every net on an SRAM pin or a port is routed again.
+set edge_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set edge_nets [$net getName] 1
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set edge_nets [$net getName] 1
+    }
+}
+eco_open_nets $edge_nets
+utl::report "Route: [dict size $edge_nets] nets on SRAM pins and ports routed again"
 global_route -end_incremental
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 
