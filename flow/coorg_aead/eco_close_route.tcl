@@ -103,31 +103,25 @@ set changed [eco_open_changed $before [eco_read_names $::env(ECO_CHANGED)]]
 eco_write_names $::env(ECO_CHANGED) $changed
 utl::report "Route: [dict size $changed] nets changed in the closing round"
 
-# The router cannot read back some wires that earlier rounds wrote at SRAM pins and ports (DRT-1010, a
-# non-orthogonal jog): 174 nets in this round's first attempts, each on an SRAM pin or a port, and each attempt named
-# only some of them. Every net on an SRAM pin or a port is routed again.
-set edge_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
+# Every signal net is routed again on the global routes. The router cannot read back some wires that earlier rounds
+# wrote at SRAM pins and ports (DRT-1010: 174 nets in this round's first attempts, each attempt naming only some); and
+# with the other wires kept as its start, its first pass left 1.1 million violations and the second 1.09 million,
+# against 41,274 after the first pass of the release route (run 012), which then converged.
+set routed_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set edge_nets [$net getName] 1
-        }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr routed_nets
     }
 }
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set edge_nets [$net getName] 1
-    }
-}
-eco_open_nets $edge_nets
-utl::report "Route: [dict size $edge_nets] nets on SRAM pins and ports routed again"
+utl::report "Route: wires of $routed_nets signal nets taken out"
 global_route -end_incremental
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
+write_db $::env(RESULTS_DIR)/5_8_close_placed.odb
 
 # ---------------------------------------------------------------------------
 # Detailed routing, with antenna repair
