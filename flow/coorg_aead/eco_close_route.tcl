@@ -21,6 +21,14 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 eco_report "Functional mode before hold"
 
+# The routing stage's resources (route.tcl): without its layer reservations the global routes of a full detailed
+# route left 434 Metal4 shorts that ten passes did not clear (run 017, second attempt)
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 set before [eco_snapshot]
 global_route -start_incremental
 
