@@ -8,7 +8,8 @@ Run table
 
 Each run that decided something is listed in the table with its record.
 Slack is at the slow corner in func mode unless the record says otherwise.
-A dash marks a figure that the stage does not produce.
+A dash marks a figure that the stage does not produce; "flow" marks a figure
+from the flow's own timing, not from the sign-off command.
 
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================
 Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Overflow   DRC        Area (um^2)    Note
@@ -29,4 +30,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 014   014_eco_constraints.rst  sign-off       -3.098    -834.6     -0.071     0          0 deck     1,336,774 std  first ECO round, test-mode constraints; drc, crossings, gatesim pass
 015   015_signoff.rst          sign-off       -3.098    -834.6     -0.567     0          0 deck     1,336,774 std  run 014's GDS, reworked constraints; SIGNOFF OPEN, record written
 016   016_drive_trial.rst      sign-off part  -2.768    -67.1      -0.549     0          -          -              trial driver round; new hold misses, one antenna miss
+017   017_closing_round.rst    ECO routing    0.11 flow 0.0 flow   0.06 flow  -          -          -              closing round; flow's timing at sign-off corners; routing attempts
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

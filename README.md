@@ -28,14 +28,27 @@ coverage, equiv, macros, parasitics, corners, gatesim, power, ir (the OCB
 workload; the shift workload passed in a run of power and ir alone), rtl,
 exceptions, sdc, constrained, routing, lvs, drc (main and extra rules) and
 goals. Open, with figures and causes in signoff/pending: setup timing (-3.098 ns at func slow, weak drivers on long
-nets), electrical limits, clock slew behind clock gates and the port skew of
-five key-port registers, hold on 54 shift chain links from SRAM capture
-registers, and mutants (24 of 30). The run recorded its figures in
-runs/signoff.csv. Two further ECO rounds (driver sizing and clock drive) are
-written; the driver round was routed in a trial (run 016): it took setup at
-func slow to -2.768 ns on 261 endpoints, but left new hold misses and one
-antenna miss, so it is not part of the signed flow; the clock round's
-script stopped at its first run and is not evaluated. The figures below come
+nets), electrical limits and the buffers at the 24 scan ports, clock slew
+behind clock gates and the port skew of five key-port registers, hold on 54
+shift chain links from SRAM capture registers, and mutants (24 of 30, each
+survivor argued unreachable from the ports in the pending list). The run
+recorded its figures in runs/signoff.csv; the table below keeps them.
+
+Since run 015, two ECO rounds have run on the routed database. The driver
+round (run 016, make eco-drive) took setup at func slow to -2.768 ns on 261
+endpoints but skipped every net with an index in its name. The closing round
+(run 017, make eco-close) fixed that lookup, buffered the scan ports, gave
+every clock pin over the slew limit a stronger driver, and timed each mode
+at the sign-off command's corners (maximum RC at slow, minimum at fast; on
+run 016 the flow then read sign-off's -2.77 ns to the digit). In its own
+timing it ended at func setup +0.11 ns, hold +0.06 ns, no register clock
+pin over 150 ps at typical, and hold buffers at 3.56% of the cell area.
+Its routing is the open step: with the earlier wires kept, the router could
+not read some of them or not converge, and the full route of its third
+attempt, on global routes without the routing stage's layer reservations,
+stalled at 480 violations; the fourth attempt, with the reservations, was
+running at this commit. The sign-off command has not run on the closing
+round's database, so no figure below comes from it. The figures below come
 from the commit that carries this README and from the runs named in the
 table.
 
@@ -43,9 +56,9 @@ table.
 |---|---|---|---|
 | Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -3.098 ns (1,311 endpoints; weak drivers on long nets); hold -0.007 ns at fast; open | run 015, sign-off slack |
 | Capture and shift | setup and hold met at slow and fast | capture setup -2.773 ns at slow; shift hold -0.567 ns at slow on 54 chain links; open | run 015, sign-off slack |
-| Electrical limits | Liberty and SDC limits | 179 slew and 125 capacitance misses at slow; open | run 014, sign-off electrical |
+| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 179 slew and 125 capacitance misses at slow; 24 scan ports without a buffer; open | runs 014, 015, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.606 ns at five key-port registers; slew 778 ps at typical at 160 pins behind clock gates; open | run 014, sign-off clocks |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.606 ns at five key-port registers; slew 778 ps at typical at 160 pins behind 57 drivers (53 of them tree buffers on long nets); open | run 014, sign-off clocks |
 | Crossings | every crossing listed with its scheme | pass | run 015, sign-off crossings |
 | Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 015 |
 | Routing | no overflow, no violation, no open or short | 0 overflow, 0 violations, sign-off routing and antenna pass | runs 012, 014 |
@@ -93,8 +106,11 @@ depart from the plan:
   register. func and capture hold the scan_clk port at 0, as the chip and the
   tester do; case analysis on the consensus gates' pins stopped OpenSTA's
   power analysis with a crash (runs 014, 015).
-- Timing closure runs as ECO rounds on the routed database (make eco and the
-  trial rounds), since a run from placement to GDS takes about five hours.
+- Timing closure runs as ECO rounds on the routed database (make eco,
+  eco-drive and eco-close), since a run from placement to GDS takes about
+  five hours. The closing round routes every signal net again on its global
+  routes, since the router could not start from the wires of the earlier
+  rounds (run 017).
 - No published COLM0 test vector was available. COLM0 is checked against the
   project's reference model, whose COLM0 part rests on round trips,
   single-bit rejection and a second closed form of the masks.
@@ -114,8 +130,8 @@ depart from the plan:
     make test-model     # model tests (pytest)
     make unit           # unit benches that pass (three more run by name)
     make synth floorplan place check-floorplan
-    make cts route eco finish
-    make eco-drive eco-clock   # trial ECO rounds on the routed database, not yet in the chain (run 016)
+    make cts route eco eco-drive eco-close finish   # ECO rounds on the routed database (runs 014, 016, 017)
+    make eco-clock      # trial clock round, not in the chain (run 016)
     make check-scan-enable     # every SCE pin on scan_en_q, and scan_en_q the AND of its three inputs
     make check-layout   # hold buffers, utilization, scan groups, gating, taps, clock slew, GDS layers
     make views          # GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode
