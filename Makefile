@@ -81,9 +81,9 @@ eco-clock: $(SRAM_VIEWS)
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock
 
 # Closing round (run 017), four sessions at the slow, fast and typical corners: scan port buffers, drivers and
-# clock drive in the functional mode; capture setup sizing and its hold list; the shift hold list; delay cells,
-# functional hold and routing. Each session reads the routed extraction for the nets that no session before it
-# changed, with the capacitance of the slow and fast corners scaled to their maximum and minimum RC. Its output
+# clock drive in the functional mode; capture setup sizing and its hold list; the shift hold list; delay cells and
+# functional hold. A fifth session routes every signal net afresh. Each session reads the routed extraction for the
+# nets that no session before it changed, with the capacitance of the slow and fast corners scaled to their maximum and minimum RC. Its output
 # takes the place of 5_route for the final stage.
 CLOSE_ENV = $(ECO_ENV) ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_close.spef ECO_CHANGED=$(CURDIR)/$(OBJECTS)/eco_close_changed.txt \
 	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06
@@ -101,8 +101,10 @@ eco-close: $(SRAM_VIEWS)
 		ECO_INPUT=5_7_close_capture ECO_OUTPUT=5_7_close_shift \
 		$(CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_test.tcl RUN_LOG_NAME_STEM=5_7_close_shift
 	$(CLOSE_ENV) ECO_HOLD_LISTS="$(CLOSE_HOLD)_capture.txt $(CLOSE_HOLD)_shift.txt" \
-		ECO_INPUT=5_7_close_shift ECO_OUTPUT=5_route \
+		ECO_INPUT=5_7_close_shift ECO_OUTPUT=5_8_close_placed \
 		$(CLOSE_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_route.tcl RUN_LOG_NAME_STEM=5_8_close_route
+	$(CLOSE_ENV) ECO_INPUT=5_8_close_placed ECO_OUTPUT=5_route \
+		$(CLOSE_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=5_9_close_wire
 
 finish: $(SRAM_VIEWS)
 	$(ORFS) do-finish do-gds

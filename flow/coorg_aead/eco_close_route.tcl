@@ -1,14 +1,13 @@
 # ---------------------------------------------------------------------------
-# eco_close_route.tcl: hold in every mode, then routing
+# eco_close_route.tcl: hold in every mode, wires out
 # ---------------------------------------------------------------------------
-# Last session of the closing round. The test modes' hold lists get delay cells first: a chain link (SCD) takes
+# Fourth session of the closing round. The test modes' hold lists get delay cells first: a chain link (SCD) takes
 # them on its own pin, which only shift uses; a data pin takes them only where the functional setup slack at the
-# pin leaves room. Functional hold repair follows, then global and detailed routing of every changed net.
+# pin leaves room. Functional hold repair follows; every signal wire is then taken out for eco_close_wire.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] .. lib query.tcl]
 source [file join [file dirname [file normalize [info script]]] .. lib eco_lib.tcl]
-source [file join [file dirname [file normalize [info script]]] .. lib eco_route.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -104,15 +103,15 @@ foreach pin [sta::all_registers -clock_pins] {
 utl::report "Clock: $slow_clock_pins register clock pins over 150 ps at typical"
 
 # ---------------------------------------------------------------------------
-# Legal places; global routing of every changed net
+# Legal places; every signal wire out
 # ---------------------------------------------------------------------------
 eco_legalize $before
 set changed [eco_open_changed $before [eco_read_names $::env(ECO_CHANGED)]]
 eco_write_names $::env(ECO_CHANGED) $changed
 utl::report "Route: [dict size $changed] nets changed in the closing round"
 
-# Every signal net is routed again on the global routes. The router cannot read back some wires that earlier rounds
-# wrote at SRAM pins and ports (DRT-1010: 174 nets in this round's first attempts, each attempt naming only some); and
+# Every signal wire is taken out, and eco_close_wire.tcl routes every net afresh. The router cannot read back some
+# wires that earlier rounds wrote at SRAM pins and ports (DRT-1010: 174 nets in this round's first attempts, each attempt naming only some); and
 # with the other wires kept as its start, its first pass left 1.1 million violations and the second 1.09 million,
 # against 41,274 after the first pass of the release route (run 012), which then converged.
 set routed_nets 0
@@ -129,32 +128,4 @@ foreach net [$block getNets] {
 utl::report "Route: wires of $routed_nets signal nets taken out"
 global_route -end_incremental
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
-write_db $::env(RESULTS_DIR)/5_8_close_placed.odb
-
-# ---------------------------------------------------------------------------
-# Detailed routing, with antenna repair
-# ---------------------------------------------------------------------------
-# The sign-off checker read a ratio of 201.8 on a net that the flow's checker passed (run 016), so repair takes a
-# margin of 10%
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_8_close_route_drc.rpt -verbose 1]
-set route_log [file join $::env(LOG_DIR) 5_8_close_route.log]
-eco_detailed_route $route_args $route_log
-set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-repair_antennas -ratio_margin 10
-set diodes_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-utl::report "Antenna: [expr {$diodes_after - $diodes_before}] diodes added at a 10% margin"
-set antenna_round 0
-while {($diodes_after > $diodes_before || [check_antennas]) && $antenna_round < 3} {
-    eco_detailed_route $route_args $route_log
-    set diodes_before $diodes_after
-    if {[check_antennas]} {
-        repair_antennas -ratio_margin 10
-        set diodes_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-    }
-    incr antenna_round
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

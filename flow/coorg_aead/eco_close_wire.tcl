@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------------
+# eco_close_wire.tcl: global and detailed routing of the closing round
+# ---------------------------------------------------------------------------
+# The hold session writes its database with every signal wire taken out. The guides in that database are those of
+# the routing stage and of the earlier rounds, and the sessions of this round changed about 3,600 nets with no global
+# router running: their guides were stale or missing, and the full detailed route on them stalled at 480 violations,
+# mostly Metal4 shorts (run 017, third and fourth attempts). Global routing is therefore run afresh for every net,
+# with the routing stage's resources.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] .. lib query.tcl]
+source [file join [file dirname [file normalize [info script]]] .. lib eco_route.tcl]
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+# The routing stage's resources (route.tcl)
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set wired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr wired
+    }
+}
+if {$wired > 0} {
+    error "eco_close_wire: $wired signal nets still have wires"
+}
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_9_close_congestion.rpt -verbose
+utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
+
+# ---------------------------------------------------------------------------
+# Detailed routing, with antenna repair
+# ---------------------------------------------------------------------------
+# The sign-off checker read a ratio of 201.8 on a net that the flow's checker passed (run 016), so repair takes a
+# margin of 10%
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_wire_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_log [file join $::env(LOG_DIR) 5_9_close_wire.log]
+eco_detailed_route $route_args $route_log
+
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+set diodes_before [diode_count]
+repair_antennas -ratio_margin 10
+set diodes_after [diode_count]
+utl::report "Antenna: [expr {$diodes_after - $diodes_before}] diodes added at a 10% margin"
+set antenna_round 0
+while {($diodes_after > $diodes_before || [check_antennas]) && $antenna_round < 3} {
+    eco_detailed_route $route_args $route_log
+    set diodes_before $diodes_after
+    if {[check_antennas]} {
+        repair_antennas -ratio_margin 10
+        set diodes_after [diode_count]
+    }
+    incr antenna_round
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
