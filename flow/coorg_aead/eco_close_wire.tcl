@@ -39,7 +39,8 @@ if {$wired > 0} {
 }
 
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_9_close_congestion.rpt -verbose
+# As the routing stage (GLOBAL_ROUTE_ARGS): a few overflowing gcells are left to the detailed router
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_9_close_congestion.rpt -allow_congestion -verbose
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 
 # ---------------------------------------------------------------------------
