@@ -80,4 +80,16 @@ Three attempts, each from the session's own global routes:
    routing without the routing stage's layer reservations (route.tcl:
    Metal2 0.3, Metal3 0.25, Metal4 and Metal5 0.15), so its global routes
    loaded Metal4 fully. Stopped.
-4. As 3, with the routing stage's reservations set before global routing.
+4. As 3, with the routing stage's reservations set before the session's
+   incremental global routing: the first pass left 45,518 violations
+   again, to the violation, so the guides were those stored in the
+   database, from the routing stage and the earlier rounds. About 3,600
+   nets that sessions 1 to 3 changed, with no global router running, had
+   stale guides or none. Stopped.
+5. A fifth session (eco_close_wire.tcl) on the database written before
+   detailed routing: pin access, a fresh global route of every net with
+   the routing stage's reservations (30 iterations; 4 overflowing Metal5
+   gcells remain, which the first try refused with GRT-0116 and the second
+   leaves to the detailed router as the routing stage does), then detailed
+   routing and antenna repair. Running at the commit that carries this
+   record.

@@ -44,10 +44,10 @@ run 016 the flow then read sign-off's -2.77 ns to the digit). In its own
 timing it ended at func setup +0.11 ns, hold +0.06 ns, no register clock
 pin over 150 ps at typical, and hold buffers at 3.56% of the cell area.
 Its routing is the open step: with the earlier wires kept, the router could
-not read some of them or not converge, and the full route of its third
-attempt, on global routes without the routing stage's layer reservations,
-stalled at 480 violations; the fourth attempt, with the reservations, was
-running at this commit. The sign-off command has not run on the closing
+not read some of them or not converge, and full detailed routes on the
+database's stored guides, stale for the nets that the round changed, stalled
+at 480 violations; the fifth attempt, a fresh global route of every net and
+a full detailed route, was running at this commit. The sign-off command has not run on the closing
 round's database, so no figure below comes from it. The figures below come
 from the commit that carries this README and from the runs named in the
 table.
