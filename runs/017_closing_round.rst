@@ -91,5 +91,12 @@ Three attempts, each from the session's own global routes:
    the routing stage's reservations (30 iterations; 4 overflowing Metal5
    gcells remain, which the first try refused with GRT-0116 and the second
    leaves to the detailed router as the routing stage does), then detailed
-   routing and antenna repair. Running at the commit that carries this
-   record.
+   routing: 41,297 violations after the first pass (the release route:
+   41,274), 17,524, then 20, 2, 2 and 0 after the eighth. Antenna repair at
+   a 10% margin then added 661 diodes, and the detailed route after it
+   stopped on the congested guides (DRT-0352) before the session wrote its
+   database, so the clean route was lost.
+6. As 5, with antenna repair on the global routes before detailed routing,
+   as in the routing stage, and the database written right after detailed
+   routing (5_9_close_wired). Running at the commit that carries this
+   record; the sign-off command has not run on it.

@@ -44,36 +44,18 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 
 # ---------------------------------------------------------------------------
-# Detailed routing, with antenna repair
+# Antenna diodes on the global routes, then detailed routing
 # ---------------------------------------------------------------------------
 # The sign-off checker read a ratio of 201.8 on a net that the flow's checker passed (run 016), so repair takes a
-# margin of 10%
+# margin of 10%. It runs on the global routes, as in the routing stage: after detailed routing, a second detailed
+# route refused the congested guides (DRT-0352, run 017, fifth attempt).
+repair_antennas -ratio_margin 10
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_wire_drc.rpt -drc_report_iter_step 5 -verbose 1]
 set route_log [file join $::env(LOG_DIR) 5_9_close_wire.log]
 eco_detailed_route $route_args $route_log
-
-proc diode_count {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-            incr count
-        }
-    }
-    return $count
-}
-set diodes_before [diode_count]
-repair_antennas -ratio_margin 10
-set diodes_after [diode_count]
-utl::report "Antenna: [expr {$diodes_after - $diodes_before}] diodes added at a 10% margin"
-set antenna_round 0
-while {($diodes_after > $diodes_before || [check_antennas]) && $antenna_round < 3} {
-    eco_detailed_route $route_args $route_log
-    set diodes_before $diodes_after
-    if {[check_antennas]} {
-        repair_antennas -ratio_margin 10
-        set diodes_after [diode_count]
-    }
-    incr antenna_round
+write_db $::env(RESULTS_DIR)/5_9_close_wired.odb
+if {[check_antennas]} {
+    utl::report "Antenna: violations remain after detailed routing"
 }
 
 filler_placement $::env(FILL_CELLS)

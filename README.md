@@ -46,8 +46,11 @@ pin over 150 ps at typical, and hold buffers at 3.56% of the cell area.
 Its routing is the open step: with the earlier wires kept, the router could
 not read some of them or not converge, and full detailed routes on the
 database's stored guides, stale for the nets that the round changed, stalled
-at 480 violations; the fifth attempt, a fresh global route of every net and
-a full detailed route, was running at this commit. The sign-off command has not run on the closing
+at 480 violations. A fresh global route of every net and a full detailed
+route reached 0 violations (fifth attempt), but the detailed route after
+antenna repair refused the congested guides before the database was
+written; the sixth attempt, with the diodes placed on the global routes
+first, was running at this commit. The sign-off command has not run on the closing
 round's database, so no figure below comes from it. The figures below come
 from the commit that carries this README and from the runs named in the
 table.
