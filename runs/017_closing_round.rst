@@ -97,6 +97,12 @@ Three attempts, each from the session's own global routes:
    stopped on the congested guides (DRT-0352) before the session wrote its
    database, so the clean route was lost.
 6. As 5, with antenna repair on the global routes before detailed routing,
-   as in the routing stage, and the database written right after detailed
-   routing (5_9_close_wired). Running at the commit that carries this
-   record; the sign-off command has not run on it.
+   as in the routing stage: it found 289 antenna violations, inserted 248
+   jumpers on 193 nets and 201 diodes and rerouted 1,110 nets globally;
+   the detailed router then refused the guides as congested (DRT-0352)
+   before its first pass.
+
+The next attempt is the fifth without antenna repair, with the database
+written right after detailed routing (eco_close_wire.tcl as committed); it
+has not run. The sign-off command has not run on any database of this
+round, and the reference sign-off stays run 015.
