@@ -102,7 +102,8 @@ Three attempts, each from the session's own global routes:
    the detailed router then refused the guides as congested (DRT-0352)
    before its first pass.
 
-The next attempt is the fifth without antenna repair, with the database
-written right after detailed routing (eco_close_wire.tcl as committed); it
-has not run. The sign-off command has not run on any database of this
+The seventh attempt is the fifth without antenna repair, with the database
+written right after detailed routing (eco_close_wire.tcl as committed, 12
+threads); it was started at the end of the session and had not finished at
+the commit that carries this record. The sign-off command has not run on any database of this
 round, and the reference sign-off stays run 015.

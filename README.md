@@ -50,8 +50,8 @@ at 480 violations. A fresh global route of every net and a full detailed
 route reached 0 violations (fifth attempt), but the detailed route after
 antenna repair refused the congested guides before the database was
 written; with the diodes placed on the global routes first (sixth attempt)
-it refused them before its first pass. The next attempt, the fifth without
-antenna repair, has not run. The sign-off command has not run on the closing
+it refused them before its first pass. The seventh attempt, the fifth
+without antenna repair, had not finished at this commit. The sign-off command has not run on the closing
 round's database, so no figure below comes from it. The figures below come
 from the commit that carries this README and from the runs named in the
 table.
