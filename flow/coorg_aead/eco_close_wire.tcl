@@ -21,11 +21,14 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------------------
-# The routing stage's resources (route.tcl)
+# The routing stage's resources (route.tcl), but for Metal5: with 0.15 there, the fresh global route of the seventh
+# attempt ended with four horizontal Metal5 gcells over the offset unit of share A at 25 tracks for a capacity of 24
+# (5_9_close_congestion.rpt), and a guide in an overflowing gcell is marked congested, which the detailed router
+# refuses after any later global routing round (DRT-0352). 0.10 gives those gcells about 6% more tracks.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set wired 0
@@ -46,18 +49,9 @@ utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------
-# The detailed router takes the fresh global routes once: after antenna repair, either on the detailed routes or on
-# the global routes, it refused the guides as congested (DRT-0352, run 017, fifth and sixth attempts). The antenna
-# check is reported here and left to the sign-off command.
+# The detailed router takes the fresh global routes once; the database is written as it stands, and antenna repair
+# is the next session (eco_close_antenna.tcl), so that a failure there keeps the route.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_wire_drc.rpt -drc_report_iter_step 5 -verbose 1]
 set route_log [file join $::env(LOG_DIR) 5_9_close_wire.log]
 eco_detailed_route $route_args $route_log
-write_db $::env(RESULTS_DIR)/5_9_close_wired.odb
-if {[check_antennas]} {
-    utl::report "Antenna: violations remain after detailed routing"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
