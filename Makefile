@@ -217,12 +217,11 @@ UNIT_sram_wrapper_tb    := $(UNIT_MACROS) rtl/clock_gate.sv rtl/sram_256x64.sv r
 UNIT_test_control_tb    := rtl/clock_gate.sv rtl/clock_mux.sv rtl/delay_line.sv rtl/reset_sync.sv \
 	rtl/scan_out_gate.sv rtl/test_control.sv
 
-# Three benches are run by name only, since they fail with these models:
-# sram_wrapper_tb leaves the wrapper's clock and reset ports open,
-# test_control_tb needs delay-cell delays that the kit's models leave out, and
-# block_sequencer_tb fails against the SRAM wrapper with the kit's macro model.
+# test_control_tb is run by name only: it measures the shift delay line, and the
+# kit's cell models carry their delays only in specify blocks, which Verilator
+# ignores.
 UNIT_BENCHES := trivium_tb keystream_tb key_store_tb sbox_lane_tb round_datapath_tb buffer_control_tb \
-	bist_controller_tb lite_bridge_tb register_file_tb
+	block_sequencer_tb bist_controller_tb lite_bridge_tb register_file_tb sram_wrapper_tb
 
 .PHONY: unit
 unit: $(addprefix unit-,$(UNIT_BENCHES))

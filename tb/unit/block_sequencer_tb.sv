@@ -41,6 +41,7 @@ module block_sequencer_tb;
   logic         message_valid;
   logic         message_ready;
   logic [63:0]  message_header;
+  logic [5:0]   nonce_bottom;
   logic         message_framing_valid;
   logic         message_framing_ready;
   logic         message_framing_error;
@@ -95,6 +96,7 @@ module block_sequencer_tb;
     .message_valid         (message_valid),
     .message_ready         (message_ready),
     .message_header        (message_header),
+    .nonce_bottom          (nonce_bottom),
     .message_framing_valid (message_framing_valid),
     .message_framing_ready (message_framing_ready),
     .message_framing_error (message_framing_error),
@@ -458,6 +460,7 @@ module block_sequencer_tb;
   logic [7:0]  ibuf_freed_count;
   logic [63:0] descriptor_fifo [$];
   bit          framing_fifo [$];
+  logic [5:0]  bottom_fifo [$];
   logic        read_pending;
   logic [7:0]  read_address;
 
@@ -471,6 +474,7 @@ module block_sequencer_tb;
     message_framing_valid = framing_fifo.size() != 0;
     message_framing_error = (framing_fifo.size() != 0) ? framing_fifo[0] : 1'b0;
     out_command_ready     = command_fifo.size() < 4;
+    nonce_bottom          = (bottom_fifo.size() != 0) ? bottom_fifo[0] : 6'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -479,6 +483,9 @@ module block_sequencer_tb;
     end
     if (message_framing_valid && message_framing_ready) begin
       void'(framing_fifo.pop_front());
+    end
+    if (slot_release) begin
+      void'(bottom_fifo.pop_front());
     end
     if (ibuf_blocks_freed) begin
       ibuf_freed_count <= ibuf_freed_count + 8'd1;
@@ -512,6 +519,15 @@ module block_sequencer_tb;
           ibuf_b[{ibuf_blocks_written[6:0], word[0]}] = mask;
         end
         ibuf_blocks_written = ibuf_blocks_written + 8'd1;
+
+        // Nonce bottom bits in the clear, one entry per frame
+        if (b == 0) begin
+          bottom_fifo.push_back(messages[m].blocks[0][93:88]);
+          if (bottom_fifo.size() > 4) begin
+            $display("ERROR nonce bottom FIFO overrun at cycle %0d", cycle);
+            failures++;
+          end
+        end
       end
       while (framing_fifo.size() >= 2) begin
         @(negedge clk);

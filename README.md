@@ -132,7 +132,7 @@ depart from the plan:
 
     make cases          # vectors from the reference model
     make test-model     # model tests (pytest)
-    make unit           # unit benches that pass (three more run by name)
+    make unit           # unit benches (test_control_tb runs by name only)
     make synth floorplan place check-floorplan
     make cts route eco eco-drive eco-close finish   # ECO rounds on the routed database (runs 014, 016, 017)
     make eco-clock      # trial clock round, not in the chain (run 016)
