@@ -50,7 +50,7 @@ utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 # Detailed routing
 # ---------------------------------------------------------------------------
 # The detailed router takes the fresh global routes once; the database is written as it stands, and antenna repair
-# is the next session (eco_close_antenna.tcl), so that a failure there keeps the route.
+# with the port register change is the next session (eco_close_final.tcl), so that a failure there keeps the route.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_wire_drc.rpt -drc_report_iter_step 5 -verbose 1]
 set route_log [file join $::env(LOG_DIR) 5_9_close_wire.log]
 eco_detailed_route $route_args $route_log

@@ -1,12 +1,21 @@
 # ---------------------------------------------------------------------------
-# eco_close_skew.tcl: port register clock arrivals on the routed database
+# eco_close_final.tcl: port register clock arrivals, antennas, one detailed route
 # ---------------------------------------------------------------------------
-# Sign-off holds the registers on port paths within 0.5 ns of the mean register clock arrival at every corner. In the
-# driver round's sign-off (run 016) all 74 misses at the slow corner, up to 0.71 ns late, were the key port's word
-# registers behind the key store's word clock gate, which the balancing script had placed behind two delay cells.
-# This session extracts the routed wiring, times the port registers at the three corners, and takes balancing delay
-# cells out ahead of the clock gate of each late group until its latest register is predicted within the target,
-# provided that its earliest stays inside the window at every corner. The merged clock nets are routed again.
+# Last session of the closing round, on the wiring session's detailed routes. Each detailed route on this
+# database reads the earlier wires back, and a detailed route of the fresh global routes, read again, stopped on 79,
+# then 70, then 63 nets, each on an SRAM pin or a port (DRT-1010, a jog read as a diagonal segment; run 017). So
+# every change is made first and the session routes once, with the wires of every net on an SRAM pin or a port
+# taken out beforehand.
+#
+# Port registers: sign-off holds the registers on port paths within 0.5 ns of the mean register clock arrival at
+# every corner. In the driver round's sign-off (run 016) all 74 misses at the slow corner, up to 0.71 ns late, were
+# the key port's word registers behind the key store's word clock gate, which the balancing script had placed behind
+# two delay cells. The session times the port registers on the routed extraction at the three corners, and takes
+# balancing delay cells out ahead of the clock gate of each late group until its latest register is predicted within
+# the target, provided that its earliest stays inside the window at every corner.
+#
+# Antennas: check_antennas on the detailed wires and repair_antennas with a margin of 5%, which leaves room for the
+# sign-off command's own measurement (run 016 ended with one net at a ratio of 201.8 against 200).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source /opt/signoff/sdc.tcl
@@ -207,20 +216,39 @@ dict for {gate unused} $late_gates {
     }
 }
 
-if {[llength $removed] == 0} {
-    utl::report "Skew: no delay cell taken out"
-    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-    return
-}
-
 # ---------------------------------------------------------------------------
-# Netlist change and routing of the merged nets
+# Antennas on the detailed wires
 # ---------------------------------------------------------------------------
+# The wiring session's global routing resources
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set congested 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {[$guide isCongested]} {
+            incr congested
+        }
+    }
+}
+utl::report "Antenna: $congested route guides marked congested"
+if {$congested > 0} {
+    error "eco_close_final: $congested guides are marked congested; the detailed router would refuse them (DRT-0352)"
+}
+
+set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]]
+set violations [check_antennas]
+utl::report "Antenna: $violations nets over the ratio on the detailed routes"
+if {$violations > 0} {
+    repair_antennas -ratio_margin 5
+}
+
+# ---------------------------------------------------------------------------
+# Netlist change for the port registers
+# ---------------------------------------------------------------------------
 global_route -start_incremental
 
 foreach name $removed {
@@ -255,28 +283,63 @@ foreach name $removed {
 }
 eco_open_nets $merged
 eco_write_names $::env(ECO_CHANGED) [dict merge $merged $gone]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_9_close_skew_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_9_close_final_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_skew_drc.rpt -verbose 1]
-eco_detailed_route $route_args [file join $::env(LOG_DIR) 5_9_close_skew.log]
-
-# Arrivals after the change: the merged nets by placement estimate, the rest by the extraction
-eco_read_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
-set_propagated_clock [all_clocks]
-eco_report "After the skew change"
-foreach corner $corners {
-    set mean_now [mean_clock_arrival clk $corner]
-    set worst 0.0
-    dict for {name unused} $registers {
-        set clock_pin [get_pins -quiet $name/CLK]
-        if {$clock_pin eq ""} {
-            continue
+# Predicted arrivals: the merged nets by placement estimate, the rest by the extraction
+if {[dict size $merged] > 0} {
+    eco_read_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
+    set_propagated_clock [all_clocks]
+    eco_report "After the skew change"
+    foreach corner $corners {
+        set mean_now [mean_clock_arrival clk $corner]
+        set worst 0.0
+        dict for {name unused} $registers {
+            set clock_pin [get_pins -quiet $name/CLK]
+            if {$clock_pin eq ""} {
+                continue
+            }
+            set arrival [clk_arrival $clock_pin]
+            if {$arrival ne "" && abs([dict get $arrival $corner] - $mean_now) > abs($worst)} {
+                set worst [expr {[dict get $arrival $corner] - $mean_now}]
+            }
         }
-        set arrival [clk_arrival $clock_pin]
-        if {$arrival ne "" && abs([dict get $arrival $corner] - $mean_now) > abs($worst)} {
-            set worst [expr {[dict get $arrival $corner] - $mean_now}]
+        utl::report [format "Skew: after the change, %s: mean %.3f ns, worst port register %+.3f ns" $corner $mean_now $worst]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# One detailed route
+# ---------------------------------------------------------------------------
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set edge [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+            set edge 1
+            break
         }
     }
-    utl::report [format "Skew: after the change, %s: mean %.3f ns, worst port register %+.3f ns" $corner $mean_now $worst]
+    if {$edge} {
+        dict set open_nets [$net getName] 1
+    }
 }
+utl::report "Route: wires of [dict size $open_nets] nets on SRAM pins or ports taken out"
+eco_open_nets $open_nets
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_final_drc.rpt -drc_report_iter_step 5 -verbose 1]
+eco_detailed_route $route_args [file join $::env(LOG_DIR) 5_9_close_final.log]
+set diodes [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]] - $diodes_before}]
+utl::report "Antenna: $diodes diodes added"
+set left [check_antennas -report_file $::env(REPORTS_DIR)/5_9_close_antennas.log]
+if {$left > 0} {
+    utl::report "Antenna: $left nets still over the ratio after repair (left to the sign-off command's antenna check)"
+}
+utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
