@@ -282,30 +282,49 @@ foreach name $removed {
     dict set gone $output_name 1
 }
 eco_open_nets $merged
-eco_write_names $::env(ECO_CHANGED) [dict merge $merged $gone]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_9_close_final_congestion.rpt
+set changed [dict merge $merged $gone]
+eco_write_names $::env(ECO_CHANGED) $changed
 
-# Predicted arrivals: the merged nets by placement estimate, the rest by the extraction
-if {[dict size $merged] > 0} {
-    eco_read_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
-    set_propagated_clock [all_clocks]
-    eco_report "After the skew change"
-    foreach corner $corners {
-        set mean_now [mean_clock_arrival clk $corner]
-        set worst 0.0
-        dict for {name unused} $registers {
-            set clock_pin [get_pins -quiet $name/CLK]
-            if {$clock_pin eq ""} {
-                continue
-            }
-            set arrival [clk_arrival $clock_pin]
-            if {$arrival ne "" && abs([dict get $arrival $corner] - $mean_now) > abs($worst)} {
-                set worst [expr {[dict get $arrival $corner] - $mean_now}]
-            }
+# ---------------------------------------------------------------------------
+# Drive, setup and hold on the routed extraction
+# ---------------------------------------------------------------------------
+# On the fresh routes the slow corner read -1.74 ns of setup (TNS -141 ns): fanout buffers that the hold session's
+# repair_design sized by placement estimates (a buf_1 on 350 fF, 2.2 ns of slew, ahead of the offset unit's call
+# register). The same repairs run here on the extraction, changed nets by placement estimates; setup repair works on
+# the worse half of the failing endpoints.
+set before [eco_snapshot]
+eco_read_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+eco_report "After the skew change"
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer" -skip_pin_swap \
+    -max_buffer_percent 1 -repair_tns 50 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report "After the repairs, estimates on changed nets"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+foreach corner $corners {
+    set mean_now [mean_clock_arrival clk $corner]
+    set worst 0.0
+    dict for {name unused} $registers {
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {$clock_pin eq ""} {
+            continue
         }
-        utl::report [format "Skew: after the change, %s: mean %.3f ns, worst port register %+.3f ns" $corner $mean_now $worst]
+        set arrival [clk_arrival $clock_pin]
+        if {$arrival ne "" && abs([dict get $arrival $corner] - $mean_now) > abs($worst)} {
+            set worst [expr {[dict get $arrival $corner] - $mean_now}]
+        }
     }
+    utl::report [format "Skew: after the change, %s: mean %.3f ns, worst port register %+.3f ns" $corner $mean_now $worst]
 }
+
+eco_legalize $before
+set changed [eco_open_changed $before $changed]
+eco_write_names $::env(ECO_CHANGED) $changed
+utl::report "Repair: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_9_close_final_congestion.rpt
 
 # ---------------------------------------------------------------------------
 # One detailed route
