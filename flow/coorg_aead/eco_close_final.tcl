@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
 # eco_close_final.tcl: port register clock arrivals, antennas, one detailed route
 # ---------------------------------------------------------------------------
-# Last session of the closing round, on the wiring session's detailed routes. Each detailed route on this
-# database reads the earlier wires back, and a detailed route of the fresh global routes, read again, stopped on 79,
-# then 70, then 63 nets, each on an SRAM pin or a port (DRT-1010, a jog read as a diagonal segment; run 017). So
-# every change is made first and the session routes once, with the wires of every net on an SRAM pin or a port
-# taken out beforehand.
+# Last session of the closing round, on the wiring session's detailed routes. A detailed route on this database
+# cannot start from the wires that the router wrote: read back, they stopped it on 79, then 70, then 63 nets, each
+# on an SRAM pin or a port (DRT-1010, a jog read as a diagonal segment), and with those nets' wires taken out its
+# first pass left 1.1 million violations (run 017). So every change is made first on the extraction of the wiring
+# session's routes, and the session routes every net once from the stored guides.
 #
 # Port registers: sign-off holds the registers on port paths within 0.5 ns of the mean register clock arrival at
 # every corner. In the driver round's sign-off (run 016) all 74 misses at the slow corner, up to 0.71 ns late, were
@@ -327,26 +327,21 @@ utl::report "Repair: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_9_close_final_congestion.rpt
 
 # ---------------------------------------------------------------------------
-# One detailed route
+# One detailed route of every net
 # ---------------------------------------------------------------------------
+# With the wires of the nets on SRAM pins and ports taken out and the others kept, the detailed router's first pass
+# left 1,141,135 violations (run 017; 1,102,113 in the round's second attempt, with older guides): it does not take
+# the wires that it wrote itself as a start. Every signal wire is taken out, and the router works from the stored
+# guides: the wiring session's fresh global route, and this session's incremental one for the changed nets.
 set open_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set edge [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-            set edge 1
-            break
-        }
-    }
-    if {$edge} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         dict set open_nets [$net getName] 1
     }
 }
-utl::report "Route: wires of [dict size $open_nets] nets on SRAM pins or ports taken out"
+utl::report "Route: wires of [dict size $open_nets] signal nets taken out"
 eco_open_nets $open_nets
+write_db $::env(RESULTS_DIR)/5_9_close_repaired.odb
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_final_drc.rpt -drc_report_iter_step 5 -verbose 1]
 eco_detailed_route $route_args [file join $::env(LOG_DIR) 5_9_close_final.log]
