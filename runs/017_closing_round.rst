@@ -6,8 +6,9 @@
 Run 017: closing ECO round and sign-off
 =========================================
 
-make eco-close (flow/coorg_aead/eco_close_drive.tcl, eco_close_test.tcl and
-eco_close_route.tcl) on run 016's routed database (5_6_eco_drive), then the
+make eco-close (flow/coorg_aead/eco_close_drive.tcl, eco_close_test.tcl,
+eco_close_route.tcl, eco_close_wire.tcl and eco_close_final.tcl) on run 016's
+routed database (5_6_eco_drive), then the
 final stage and the sign-off command, in a clone at the commit named in the
 README. The round is now part of the chain: make signoff runs eco, eco-drive,
 eco-close and finish.
@@ -102,8 +103,131 @@ Three attempts, each from the session's own global routes:
    the detailed router then refused the guides as congested (DRT-0352)
    before its first pass.
 
-The seventh attempt is the fifth without antenna repair, with the database
-written right after detailed routing (eco_close_wire.tcl as committed, 12
-threads); it was started at the end of the session and had not finished at
-the commit that carries this record. The sign-off command has not run on any database of this
-round, and the reference sign-off stays run 015.
+7. The fifth session as in 5, with Metal5's global-route reservation at
+   0.10 in place of 0.15: the four overflowing gcells of attempts 5 and 6
+   lay over the offset unit of share A at 25 tracks for a capacity of 24,
+   and a guide in an overflowing gcell is marked congested, which the
+   detailed router refuses after any later global routing (DRT-0352).
+   Global routing ended with no overflow. Detailed routing: 42,562
+   violations after the first pass, then 18,076, 17,350, 692, 54, 11, 1, 1
+   and 0 after the ninth (54 minutes on 12 threads). The database was
+   written as 5_9_close_wired with no antenna repair.
+
+After the route
+===============
+
+On 5_9_close_wired (routed extraction, slow corner at maximum RC):
+
+- Functional setup -1.74 ns (TNS -141 ns), hold -0.08 ns. The worst path,
+  into the call register of the offset unit of share A, runs through a
+  buf_1 fanout buffer on 350 fF with 2.2 ns of slew: the hold session's
+  repair_design had sized it by placement estimates.
+- check_antennas: 261 nets over the ratio (311 pins).
+- Port registers of clk: 9 of 356 within 0.1 ns of the 0.5 ns window or
+  over it, all behind the key store's word clock gate. In run 016 all 74
+  misses were in that group, 0.71 ns late at most; the closing round's
+  tree-leaf twins moved it part of the way.
+
+Each detailed route on this database then failed to start from the wires
+that the router had written:
+
+8. A session with only the port register change (one balancing delay cell
+   out ahead of the word gate) and the merged clock net routed again: the
+   router stopped on wires it could not read back, 79, then 70, then 63
+   nets, each on an SRAM pin or a port (DRT-1010, a jog read as a diagonal
+   segment), each retry naming others. Stopped.
+9. The port register change, repair_antennas at a 5% margin (701 diodes)
+   and the wires of the 3,774 nets on SRAM pins or ports taken out: the
+   router's first pass left 1,141,135 violations, as in attempt 2 with
+   older guides. Stopped.
+
+The last session (eco_close_final.tcl) therefore makes every change on
+the extraction of the wiring session's routes and then routes every net
+once from the stored guides: the port register change, repair_antennas on
+the detailed wires (261 nets, 701 diodes), repair_design (98 buffers),
+setup repair on the worse half of the failing endpoints (108 buffers, 148
+cells sized up) and hold repair (67 buffers). On the extraction, with the
+769 changed nets estimated, the session read setup -0.17 ns (one
+endpoint) and hold +0.06 ns, and predicted the port registers within
++0.31 ns of the mean at slow, +0.20 ns at fast and +0.22 ns at typical.
+It then took every signal wire out (71,814 nets), wrote
+5_9_close_repaired.odb and routed: 43,872 violations after the first
+pass, then 18,762, 17,504, 806, 18, 7, 7 and 0 (about 60 minutes on 12
+threads). check_antennas after the route: 49 nets over the ratio. Hold
+buffers 3.61% of the cell area. The final stage then wrote the GDS.
+
+Sign-off
+========
+
+The sign-off command on the round's GDS, first the subset slack, clocks,
+electrical, antenna and routing (build/signoff/close-quick), at the commit
+that carries the round's scripts:
+
+=========== ======= ===============================================================
+Check       Result  Figures
+=========== ======= ===============================================================
+routing     pass    0 violations, opens and shorts
+slack       open    setup func and capture slow -2.488 ns (215 and 194 endpoints,
+                    TNS -92.3 ns in func); hold func fast -0.006 ns (1 endpoint);
+                    shift hold -0.527 ns at slow (31), -0.451 typical (39),
+                    -0.392 fast (60); every other mode and corner passes
+clocks      open    port skew passes at every corner (0.419 ns at most, limit
+                    0.5); clock slew 728 ps at typical at 85 register clock
+                    pins (limit 150)
+electrical  open    16 slew and 34 capacitance misses at slow, 3 and 8 at
+                    typical, 3 and 2 at fast; port_buffers passes
+antenna     fail    49 nets over the ratio, worst 441 (Metal3 into an SRAM data
+                    pin)
+=========== ======= ===============================================================
+
+The whole run with --record at commit 982fb04 (runs/signoff.csv) gave the
+same figures for these five checks and SIGNOFF FAIL: 24 checks pass (lock,
+design, size, structure, placement, bench, crossings, coverage, equiv,
+grid, parasitics, corners, macros, gatesim, power, ir, routing, exceptions,
+sdc, constrained, rtl, lvs, drc with main and extra rules in 4,312 s, and
+goals); antenna fails, since it had no pending row at that commit (added
+after the run); slack, clocks, electrical and mutants (24 of 30, the same
+six survivors) are open. Power 118.6 mW and static drop 0.70% for the OCB
+workload; standard cell area 1,369,812 um2, 66.4% of the core with the
+macros. The project's checks on the same GDS: check-floorplan, check-layout
+(hold buffers 3.61%, utilization, scan groups, gating, taps, layers),
+structure, xcheck, check-scan-enable and the scan shift simulation of all
+16 chains pass.
+
+Against run 016 (setup -2.768 ns on 261 endpoints and TNS -67.1 ns; 74 port
+registers over the skew window; 75 slew and 91 capacitance misses; one
+antenna net): port skew and port_buffers are closed, the electrical misses
+fell by about two thirds and clock slew by half in pins, but setup and the
+antennas are worse.
+
+Causes:
+
+- The repairs were sized on the extraction of the first fresh route, and
+  every net was then routed afresh. The worst path (state unit of share A
+  to the call register of the offset unit of share A) runs through the
+  flip-flop on 271 fF, a buf_1 fanout buffer on 267 fF (1.47 ns) and later
+  a buf_2 on 312 fF: buffers that the session's repair_design placed by
+  placement estimates, whose nets came out longer in the route. The loads
+  of these nets lie far apart: fanout31384 (buf_1) drives the scan input of
+  a state register at y = 1,092 um and gates of the offset unit of share A
+  at y = 1,073 to 1,406 um; fanout31346 (buf_1, 372 fF) drives registers of
+  one bit of the offset unit of share B from x = 1,108 to 1,784 um. A 1x or
+  2x buffer chosen on estimates cannot drive such a spread once routed; the
+  next repair should leave the 1x and 2x buffers out of repair_design and
+  use larger slew and capacitance margins.
+- The 49 antenna nets are nets that the final route laid differently from
+  the route that repair_antennas saw.
+- The worst shift hold miss (sum[38] to checksum[6] of the offset unit of
+  share A, -0.527 ns at slow) is a late capture clock: the tree buffer
+  clkbuf_5_2_0 of the checksum clock drives 561 fF after the route, and the
+  flip-flop's clock pin sees 0.45 ns of wire delay and 0.86 ns of slew. The
+  same pin is the worst clock slew pin (728 ps at typical).
+
+The lesson of this run: on this database each repair must be followed by
+a route and an extraction before it is judged, and the router must keep
+the wires of unchanged nets, which it does not do here (DRT-1010 when it
+reads its own wires, 1.1 million violations when the failing nets alone are
+taken out). Either the readback is made to work (a route in a scratch
+session from the DEF, with the unchanged nets held as special wires, as
+'signoff help closing' describes under ECOs), or each repair round costs a full detailed
+route of about an hour.

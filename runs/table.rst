@@ -30,5 +30,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 014   014_eco_constraints.rst  sign-off       -3.098    -834.6     -0.071     0          0 deck     1,336,774 std  first ECO round, test-mode constraints; drc, crossings, gatesim pass
 015   015_signoff.rst          sign-off       -3.098    -834.6     -0.567     0          0 deck     1,336,774 std  run 014's GDS, reworked constraints; SIGNOFF OPEN, record written
 016   016_drive_trial.rst      sign-off part  -2.768    -67.1      -0.549     0          -          -              trial driver round; new hold misses, one antenna miss
-017   017_closing_round.rst    ECO routing    0.11 flow 0.0 flow   0.06 flow  -          -          -              closing round; flow's timing at sign-off corners; routing attempts
+017   017_closing_round.rst    sign-off       -2.488    -92.3      -0.527     0          0 deck     1,369,812 std  closing round, two full routes; port skew closed; SIGNOFF FAIL
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

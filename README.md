@@ -7,80 +7,80 @@ first-order domain-oriented masking, with eight masked tower-field S-box
 lanes, four blocks in flight, a Trivium keystream reseeded from the chip's
 TRNG, full scan in four staggered shift groups and memory BIST.
 
-![Routed layout, run 014](doc/layout.png)
+![Routed layout, run 017](doc/layout.png)
 
-The picture shows the GDS of run 014 (the release run of runs 011 to 013 with
-the first ECO round): the two SRAM columns with their Metal5 grids, band D of
-round datapath cells between the round-key rows, the share bands above and
-below, and the three channels.
+The picture shows the GDS of run 017 (the closing ECO round): the two SRAM
+columns with their Metal5 grids, band D of round datapath cells between the
+round-key rows, the share bands above and below, and the three channels.
 
 ## Status
 
 The block is not signed off. The RTL is frozen (section 9.2 of the
-specification). The release database (runs 011 to 013) went through one ECO
-round on the routed database and the final stage again (run 014: grid
-clean-up under one strap, repair, hold buffers, shift-mode chain-link delays).
-The test-mode constraints were then reworked (run 015), and the sign-off
-command's whole run on run 014's GDS with those constraints (run 015) gave
-SIGNOFF OPEN: every check that fails is on the pending list. Passing:
-lock, design, size, placement, structure, bench, antenna, grid, crossings,
-coverage, equiv, macros, parasitics, corners, gatesim, power, ir (the OCB
-workload; the shift workload passed in a run of power and ir alone), rtl,
-exceptions, sdc, constrained, routing, lvs, drc (main and extra rules) and
-goals. Open, with figures and causes in signoff/pending: setup timing (-3.098 ns at func slow, weak drivers on long
-nets), electrical limits and the buffers at the 24 scan ports, clock slew
-behind clock gates and the port skew of five key-port registers, hold on 54
-shift chain links from SRAM capture registers, and mutants (24 of 30, each
-survivor argued unreachable from the ports in the pending list). The run
-recorded its figures in runs/signoff.csv; the table below keeps them.
+specification). The release database (runs 011 to 013) went through three
+ECO rounds on the routed database: the first round (run 014), the driver
+round (run 016) and the closing round (run 017, make eco-close), which is
+part of the make signoff chain. The sign-off command's whole run on run
+017's GDS, at commit 982fb04 with --record (runs/signoff.csv), gave SIGNOFF
+FAIL. It passes lock, design, size,
+structure, placement, bench, crossings, coverage, equiv, grid, parasitics,
+corners, macros, gatesim, power, ir, routing, exceptions, sdc, constrained,
+rtl, lvs, drc (main and extra rules) and goals. Open, with figures and causes in signoff/pending:
 
-Since run 015, two ECO rounds have run on the routed database. The driver
-round (run 016, make eco-drive) took setup at func slow to -2.768 ns on 261
-endpoints but skipped every net with an index in its name. The closing round
-(run 017, make eco-close) fixed that lookup, buffered the scan ports, gave
-every clock pin over the slew limit a stronger driver, and timed each mode
-at the sign-off command's corners (maximum RC at slow, minimum at fast; on
-run 016 the flow then read sign-off's -2.77 ns to the digit). In its own
-timing it ended at func setup +0.11 ns, hold +0.06 ns, no register clock
-pin over 150 ps at typical, and hold buffers at 3.56% of the cell area.
-Its routing is the open step: with the earlier wires kept, the router could
-not read some of them or not converge, and full detailed routes on the
-database's stored guides, stale for the nets that the round changed, stalled
-at 480 violations. A fresh global route of every net and a full detailed
-route reached 0 violations (fifth attempt), but the detailed route after
-antenna repair refused the congested guides before the database was
-written; with the diodes placed on the global routes first (sixth attempt)
-it refused them before its first pass. The seventh attempt, the fifth
-without antenna repair, had not finished at this commit. The sign-off command has not run on the closing
-round's database, so no figure below comes from it. The figures below come
-from the commit that carries this README and from the runs named in the
-table.
+- slack: setup -2.488 ns at func and capture slow (215 endpoints, TNS
+  -92.3 ns), hold -0.006 ns at func fast (one endpoint), shift hold
+  -0.527 ns at slow on 31 chain links;
+- clocks: clock slew up to 728 ps at typical at 85 register clock pins
+  (port skew now passes, 0.419 ns at most);
+- electrical: 16 slew and 34 capacitance misses at slow (port_buffers now
+  passes);
+- antenna: 49 nets over the ratio (this check made the verdict FAIL: it had
+  no pending row at commit 982fb04; the row was added with this README);
+- mutants: 24 of 30 (each survivor argued unreachable from the ports).
+
+The closing round fixed the driver lookup of the driver round, buffered
+the scan ports, gave the clock pins over the slew limit stronger drivers,
+listed and delayed the test-mode hold endpoints, and timed each mode at the
+sign-off command's corners. Its routing took nine attempts (runs/017): the
+router cannot start from wires that it wrote itself on this database
+(DRT-1010 when it reads them back, 1.1 million violations when the failing
+nets alone are taken out), so the last session makes every change on the
+extraction of a fresh route, then routes every net again. Its repairs took
+setup from -1.74 ns to -0.17 ns on that extraction, but the nets of the new
+buffers came out longer in the final route than their placement estimates,
+and setup fell back to -2.49 ns; likewise the antenna diodes were placed
+for the earlier route. Many of those nets reach loads hundreds of micrometres
+apart through 1x and 2x buffers. The next step is a repair on the
+extraction of this route, without the 1x and 2x buffers and with larger
+margins, followed by another full route, or a route that keeps the
+unchanged wires. The figures below come from the commit that carries this README and
+from the runs named in the table; the run 017 figures are from the
+sign-off command on its GDS.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -3.098 ns (1,311 endpoints; weak drivers on long nets); hold -0.007 ns at fast; open | run 015, sign-off slack |
-| Capture and shift | setup and hold met at slow and fast | capture setup -2.773 ns at slow; shift hold -0.567 ns at slow on 54 chain links; open | run 015, sign-off slack |
-| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 179 slew and 125 capacitance misses at slow; 24 scan ports without a buffer; open | runs 014, 015, sign-off electrical |
+| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -2.488 ns (215 endpoints, TNS -92.3 ns; repair buffers on nets longer than estimated); hold -0.006 ns at fast (1 endpoint); open | run 017, sign-off slack |
+| Capture and shift | setup and hold met at slow and fast | capture setup -2.488 ns at slow; shift hold -0.527 ns at slow on 31 chain links (a checksum clock leaf on 561 fF); open | run 017, sign-off slack |
+| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 16 slew and 34 capacitance misses at slow; port buffers pass; open | run 017, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.606 ns at five key-port registers; slew 778 ps at typical at 160 pins behind 57 drivers (53 of them tree buffers on long nets); open | run 014, sign-off clocks |
-| Crossings | every crossing listed with its scheme | pass | run 015, sign-off crossings |
-| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 015 |
-| Routing | no overflow, no violation, no open or short | 0 overflow, 0 violations, sign-off routing and antenna pass | runs 012, 014 |
-| DRC | the kit's deck, main and extra rules | pass | runs 014, 015, sign-off drc |
-| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | runs 014, 015, sign-off lvs |
-| Equivalence | final netlist equal to the synthesized one | pass | run 014, sign-off equiv |
-| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 014 |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.419 ns, pass; slew 728 ps at typical at 85 register clock pins; open | run 017, sign-off clocks |
+| Crossings | every crossing listed with its scheme | pass | run 017, sign-off crossings |
+| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 017 |
+| Routing | no overflow, no violation, no open or short, antenna rules | 0 overflow, 0 violations, sign-off routing pass; antenna: 49 nets over the ratio, fail | run 017 |
+| DRC | the kit's deck, main and extra rules | pass | run 017, sign-off drc |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 017, sign-off lvs |
+| Equivalence | final netlist equal to the synthesized one | pass | run 017, sign-off equiv |
+| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 017, make check-layout |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
 | COLM0 rate, 8 lanes | 40 cycles per block | 40.000 | bench test=workload_colm |
 | Cells | about 31,000, at most 62,000 | 55,055 synthesized; sign-off size pass | run 001 |
-| Utilization | 56% | 55.9% outline, 65.4% final with tree, repairs and taps | run 014 |
-| Scan groups and chains | four quarters, 16 chains within 5% | 2,280 per group, 16 chains of 570 | run 014 |
-| Scan shift simulation | every chain of the final netlist | 16 of 16 | run 014 |
-| Scan enable structure | every SCE pin on scan_en_q | pass (9,286 pins, one SRAM clock gate tied low by design) | run 014, make check-scan-enable |
-| Hold buffers | under 8% of cell area, func and shift together | 2.78% | run 014 |
-| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 117 mW; shift workload 0.53% at 104 mW | run 014, sign-off ir |
+| Utilization | 56% | 55.9% outline, 66.4% final with tree, repairs and taps | run 017, make check-layout |
+| Scan groups and chains | four quarters, 16 chains within 5% | 2,280 per group, 16 chains of 570 | run 017, make check-layout |
+| Scan shift simulation | every chain of the final netlist | 16 of 16 | run 017, scripts/scan_shift_sim |
+| Scan enable structure | every SCE pin on scan_en_q | pass (9,286 pins, one SRAM clock gate tied low by design) | run 017, make check-scan-enable |
+| Hold buffers | under 8% of cell area, func and shift together | 3.61% | run 017, make check-layout |
+| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.70% at 118.6 mW (run 017); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off ir |
 | Bench on RTL | 12 runs pass | 12 of 12 | sign-off bench |
-| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 014, sign-off gatesim |
+| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 017, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.2%, branches 98.8% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 24 of 30 (open), 17 of 20 control | sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 7.004 ns slow, 2.767 ns fast | `make views`, run 014 |
@@ -112,9 +112,11 @@ depart from the plan:
   power analysis with a crash (runs 014, 015).
 - Timing closure runs as ECO rounds on the routed database (make eco,
   eco-drive and eco-close), since a run from placement to GDS takes about
-  five hours. The closing round routes every signal net again on its global
-  routes, since the router could not start from the wires of the earlier
-  rounds (run 017).
+  five hours. The closing round routes every signal net twice: a fresh
+  global and detailed route, then, after the port register change and the
+  antenna, drive, setup and hold repairs on its extraction, a full detailed
+  route again, since the router cannot start from wires that it wrote on
+  this database (run 017).
 - No published COLM0 test vector was available. COLM0 is checked against the
   project's reference model, whose COLM0 part rests on round trips,
   single-bit rejection and a second closed form of the masks.
