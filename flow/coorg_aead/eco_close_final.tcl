@@ -290,16 +290,21 @@ eco_write_names $::env(ECO_CHANGED) $changed
 # ---------------------------------------------------------------------------
 # On the fresh routes the slow corner read -1.74 ns of setup (TNS -141 ns): fanout buffers that the hold session's
 # repair_design sized by placement estimates (a buf_1 on 350 fF, 2.2 ns of slew, ahead of the offset unit's call
-# register). The same repairs run here on the extraction, changed nets by placement estimates; setup repair works on
-# the worse half of the failing endpoints.
+# register). The same repairs run here on the extraction, changed nets by placement estimates.
 set before [eco_snapshot]
 eco_read_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 eco_report "After the skew change"
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Drive and setup repairs without the 1x and 2x buffers, and with 20% margins: in run 017 the buffers that these
+# repairs chose on estimates (a buf_1 on loads from y = 1,073 to 1,406 um, 267 fF once routed) set the worst paths
+# after the final route. Hold repair keeps every buffer.
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $weak_buffers
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer" -skip_pin_swap \
-    -max_buffer_percent 1 -repair_tns 50 -verbose
+    -max_buffer_percent 1 -verbose
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report "After the repairs, estimates on changed nets"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
