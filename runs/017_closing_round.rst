@@ -231,3 +231,10 @@ taken out). Either the readback is made to work (a route in a scratch
 session from the DEF, with the unchanged nets held as special wires, as
 'signoff help closing' describes under ECOs), or each repair round costs a full detailed
 route of about an hour.
+
+After this run, eco_close_final.tcl leaves the 1x and 2x buffers out of
+its drive and setup repairs, takes 20% slew and capacitance margins and
+repairs setup on every failing endpoint; run 017's figures come from the
+version at commit 982fb04. The new version (run 018) was started on the
+same wiring database at the end of the session and had not finished at
+the commit that carries this record.

@@ -52,7 +52,10 @@ for the earlier route. Many of those nets reach loads hundreds of micrometres
 apart through 1x and 2x buffers. The next step is a repair on the
 extraction of this route, without the 1x and 2x buffers and with larger
 margins, followed by another full route, or a route that keeps the
-unchanged wires. The figures below come from the commit that carries this README and
+unchanged wires. The committed last session already leaves the 1x and 2x
+buffers out of its drive and setup repairs and takes 20% margins; that
+version (run 018) had not finished routing at this commit, and no figure
+here comes from it. The figures below come from the commit that carries this README and
 from the runs named in the table; the run 017 figures are from the
 sign-off command on its GDS.
 
