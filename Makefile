@@ -83,7 +83,9 @@ eco-clock: $(SRAM_VIEWS)
 # Closing round (run 017), four sessions at the slow, fast and typical corners: scan port buffers, drivers and
 # clock drive in the functional mode; capture setup sizing and its hold list; the shift hold list; delay cells and
 # functional hold. A fifth session routes every signal net afresh; a sixth brings the port registers' clock
-# arrivals into the window and repairs antennas, drive, setup and hold; a seventh routes every net once more and fills. Each session reads the routed extraction for the
+# arrivals into the window and repairs antennas, drive, setup and hold (timing the nets that its new global route
+# lengthens by that route, and the shift mode's chain links in a session of its own, eco_close_shift_list.tcl); a
+# seventh routes every net once more and fills. Each session reads the routed extraction for the
 # nets that no session before it changed, with the capacitance of the slow and fast corners scaled to their maximum and minimum RC. Its output
 # takes the place of 5_route for the final stage.
 CLOSE_ENV = $(ECO_ENV) ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_close.spef ECO_CHANGED=$(CURDIR)/$(OBJECTS)/eco_close_changed.txt \

@@ -292,6 +292,20 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_9_close_final_congestion.rpt \
     -allow_congestion -verbose
 
+# Nets that the new global route takes a longer way than their old wiring are timed by the global route. In run 020
+# the session timed an a22oi_1 net by its old wiring (133 fF) and the final route took it round an SRAM stack
+# (298 fF, 4.3 ns of slew at slow, the worst setup path at -1.19 ns); a clock gate's output net read 122 fF and was
+# routed at 346 fF. route_changes.py lists every net whose global-route estimate exceeds 1.2 times its routed
+# extraction plus 8 fF.
+set grown_spef [file rootname $::env(ECO_SPEF)]_global.spef
+set grown_file [file rootname $::env(ECO_CHANGED)]_grown.txt
+estimate_parasitics -global_routing -spef_file $grown_spef
+utl::report [exec python3 [file join $::eco_project_root scripts route_changes.py] $::env(ECO_SPEF) \
+    [file rootname $grown_spef]_typ.spef $grown_file 1.2 0.008]
+set grown [eco_read_names $grown_file]
+utl::report "Route: [dict size $grown] nets timed by their new global routes"
+set changed [dict merge $changed $grown]
+
 proc final_parasitics {changed} {
     eco_write_names $::env(ECO_CHANGED) $changed
     estimate_parasitics -global_routing
@@ -430,6 +444,67 @@ final_legalize $before
 set changed [eco_changed_nets $before $changed]
 final_parasitics $changed
 eco_report "After the hold delays"
+
+# ---------------------------------------------------------------------------
+# Shift-mode hold at the chain links
+# ---------------------------------------------------------------------------
+# This session times the functional mode alone; the shift mode is timed on a copy of the database in a session of
+# its own (eco_close_shift_list.tcl), which lists each chain link (SCD pin) under the hold margin. SCD is read only
+# while scan_en is 1, which the functional and capture modes hold at 0, so delay cells there change the shift paths
+# alone. Each link gets a delay cell for each 0.25 ns of its shortfall (a dlygate4sd3_1 at fast; 0.55 ns at slow),
+# at most eight, as far as its shift-mode setup slack allows at 0.6 ns a cell.
+# The margin is 0.15 ns: on run 020's repair database the session listed the worst link at -0.90 ns, and the sign-off
+# command read -1.41 ns on the final routes, so the estimate is coarse; the links' shift setup slack is about 19 ns.
+set shift_margin 0.15
+set shift_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_shift_copy.odb
+set shift_list [file rootname $::env(ECO_CHANGED)]_shift_hold.txt
+eco_write_names $::env(ECO_CHANGED) $changed
+file delete -force $shift_list
+write_db $shift_db
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+exec env ECO_SHIFT_DB=$shift_db ECO_SHIFT_LIST=$shift_list ECO_HOLD_MARGIN=$shift_margin $::env(OPENROAD_EXE) -exit -no_init -threads $threads \
+    [file join [file dirname [file normalize [info script]]] eco_close_shift_list.tcl] \
+    >& $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)_shift.log
+file delete $shift_db
+if {![file exists $shift_list]} {
+    error "eco_close_final: the shift-mode session wrote no list"
+}
+set before [eco_snapshot]
+set links 0
+set link_cells 0
+set list_file [open $shift_list]
+foreach line [split [read $list_file] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] != 3} {
+        error "eco_close_final: shift hold line not read: $line"
+    }
+    lassign $line name slack setup_slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin lib_pin_name] ne "SCD"} {
+        error "eco_close_final: shift hold endpoint $name is no SCD pin here"
+    }
+    set cells [expr {min(8, int(ceil(($shift_margin - $slack) / 0.25)))}]
+    set cells [expr {min($cells, int(floor(($setup_slack - $setup_margin) / 0.6)))}]
+    if {$cells < 1} {
+        utl::report [format "Shift hold: %s left, slack %.3f ns, setup slack %.3f ns" $name $slack $setup_slack]
+        continue
+    }
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+            -buffer_name final_hold$hold_index -net_name final_hold${hold_index}_net
+        incr hold_index
+    }
+    incr links
+    incr link_cells $cells
+}
+close $list_file
+utl::report "Shift hold: $links chain links delayed with $link_cells cells"
+final_legalize $before
+set changed [eco_changed_nets $before $changed]
+final_parasitics $changed
+eco_report "After the shift-mode delays (functional mode)"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 foreach corner $corners {

@@ -46,8 +46,9 @@ proc clock_sides_loads {net} {
     return $loads
 }
 
-# Each 16x tree buffer with loads across a macro, more than detour_limit um round its end: moved to its loads when all of them lie across, else a twin on
-# the same input takes the loads across, while the input net stays within the fanout limit. Returns the names of
+# Each 16x tree buffer with loads across a macro, more than detour_limit um round its end, and driven by a 16x buffer:
+# moved to its loads when all of them lie across, else a twin on the same input takes the loads across, while the
+# input net stays within the fanout limit. Returns the names of
 # the nets whose pins changed.
 proc clock_sides_repair {prefix first fanout_limit detour_limit} {
     set block [ord::get_db_block]
@@ -70,6 +71,15 @@ proc clock_sides_repair {prefix first fanout_limit detour_limit} {
         if {$output_net eq "NULL" || $input_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} {
             continue
         }
+        # A move or a twin carries the crossing onto the input net: only a 16x buffer drives that well. In run 020 a
+        # twin hung on a clock gate's output (slgcp_1) made its net 346 fF, 1.9 ns at slow, and set the worst
+        # functional hold path (-0.72 ns).
+        set input_driver ""
+        foreach iterm [$input_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set input_driver [[[$iterm getInst] getMaster] getName]
+            }
+        }
         lassign [$output getAvgXY] found driver_x driver_y
         set near {}
         set far {}
@@ -82,6 +92,11 @@ proc clock_sides_repair {prefix first fanout_limit detour_limit} {
             }
         }
         if {[llength $far] == 0} {
+            continue
+        }
+        if {$input_driver ne "sg13g2_buf_16"} {
+            utl::report "Clock sides: [$inst getName] left, its input driven by [expr {$input_driver eq {} ? {a port} : $input_driver}]"
+            incr left
             continue
         }
         # Loads across may lie on both sides of the driver; the twin or the move serves the larger group
