@@ -308,8 +308,7 @@ set changed [dict merge $changed $grown]
 
 proc final_parasitics {changed} {
     eco_write_names $::env(ECO_CHANGED) $changed
-    estimate_parasitics -global_routing
-    eco_read_spef $::env(ECO_SPEF) $::env(ECO_CHANGED)
+    eco_read_global_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
 }
 
 # Legalises new, resized and moved cells, and routes their nets again
@@ -405,45 +404,70 @@ eco_report "After the repairs, global routes on changed nets"
 # ---------------------------------------------------------------------------
 # In run 019 the hold repair stopped at 147 endpoints (RSZ-0064), and the offset unit of share A kept -0.37 ns at
 # slow behind a tree buffer moved to its registers. Each endpoint under the margin gets delay cells at its pin, a
-# cell for each 0.25 ns (its delay at fast), as far as its setup slack allows at 0.55 ns a cell (at slow).
+# cell for each 0.25 ns (its delay at fast), as far as its setup slack allows at 0.6 ns a cell (at slow).
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    set name [get_full_name [get_property $path endpoint]]
-    set slack [get_property $path slack]
-    if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
-        dict set endpoints $name $slack
+
+# Delay cells at the functional hold endpoints under the margin; returns the changed nets. Where the setup slack
+# allows no dlygate4sd3_1, one shorter delay cell serves a small shortfall: in run 021's session four output
+# registers were left at up to -0.064 ns with 0.55 ns of setup slack.
+proc final_hold_delays {changed title} {
+    global hold_margin setup_margin
+    # Delay at fast and at slow in ns of each delay cell, longest first
+    set delays {sg13g2_dlygate4sd3_1 {0.25 0.60} sg13g2_dlygate4sd2_1 {0.13 0.30} sg13g2_dlygate4sd1_1 {0.08 0.21}}
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+            dict set endpoints $name $slack
+        }
     }
+    set before [eco_snapshot]
+    set hold_index [eco_next_index final_hold]
+    set delayed 0
+    dict for {name slack} $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::report [format "Hold: port %s left, slack %.3f ns" $name $slack]
+            continue
+        }
+        set setup_slack [get_property $pin slack_max]
+        set shortfall [expr {$hold_margin - $slack}]
+        set room [expr {$setup_slack - $setup_margin}]
+        set cells {}
+        lassign [dict get $delays sg13g2_dlygate4sd3_1] fast slow
+        set count [expr {min(3, int(ceil($shortfall / $fast)), int(floor($room / $slow)))}]
+        if {$count >= 1} {
+            set cells [lrepeat $count sg13g2_dlygate4sd3_1]
+        } else {
+            foreach cell {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} {
+                lassign [dict get $delays $cell] fast slow
+                if {$slow <= $room && ($fast >= $shortfall || $cell eq "sg13g2_dlygate4sd1_1")} {
+                    set cells [list $cell]
+                    break
+                }
+            }
+        }
+        if {[llength $cells] == 0} {
+            utl::report [format "Hold: %s left, slack %.3f ns, setup slack %.3f ns" $name $slack $setup_slack]
+            continue
+        }
+        foreach cell $cells {
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name final_hold$hold_index \
+                -net_name final_hold${hold_index}_net
+            incr hold_index
+        }
+        incr delayed
+    }
+    utl::report "Hold: [dict size $endpoints] endpoints under $hold_margin ns $title, $delayed delayed"
+    final_legalize $before
+    set changed [eco_changed_nets $before $changed]
+    final_parasitics $changed
+    eco_report "After the hold delays $title"
+    return $changed
 }
-set before [eco_snapshot]
-set hold_index [eco_next_index final_hold]
-set delayed 0
-dict for {name slack} $endpoints {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        utl::report [format "Hold: port %s left, slack %.3f ns" $name $slack]
-        continue
-    }
-    set setup_slack [get_property $pin slack_max]
-    set cells [expr {min(3, int(ceil(($hold_margin - $slack) / 0.25)))}]
-    set cells [expr {min($cells, int(floor(($setup_slack - $setup_margin) / 0.55)))}]
-    if {$cells < 1} {
-        utl::report [format "Hold: %s left, slack %.3f ns, setup slack %.3f ns" $name $slack $setup_slack]
-        continue
-    }
-    for {set cell 0} {$cell < $cells} {incr cell} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-            -buffer_name final_hold$hold_index -net_name final_hold${hold_index}_net
-        incr hold_index
-    }
-    incr delayed
-}
-utl::report "Hold: [dict size $endpoints] endpoints under $hold_margin ns after the repair, $delayed delayed"
-final_legalize $before
-set changed [eco_changed_nets $before $changed]
-final_parasitics $changed
-eco_report "After the hold delays"
+set changed [final_hold_delays $changed "after the repair"]
 
 # ---------------------------------------------------------------------------
 # Shift-mode hold at the chain links
@@ -470,6 +494,7 @@ if {![file exists $shift_list]} {
     error "eco_close_final: the shift-mode session wrote no list"
 }
 set before [eco_snapshot]
+set hold_index [eco_next_index final_hold]
 set links 0
 set link_cells 0
 set list_file [open $shift_list]
@@ -505,6 +530,9 @@ final_legalize $before
 set changed [eco_changed_nets $before $changed]
 final_parasitics $changed
 eco_report "After the shift-mode delays (functional mode)"
+# In run 021 the functional mode read hold -0.27 ns after the shift-mode delays (offset unit of share A, fetch
+# registers), against -0.06 ns before them; a second pass of delay cells follows
+set changed [final_hold_delays $changed "after the shift-mode delays"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 foreach corner $corners {
@@ -528,9 +556,10 @@ foreach corner $corners {
 # ---------------------------------------------------------------------------
 # Run 017 repaired antennas on the wiring session's detailed wires and routed every net again: 49 nets broke the
 # rule in the end, most of them nets that the repairs had made. Here the check runs on the final guides, with a
-# margin of 10% for the detailed router's longer wires.
+# margin for the detailed router's longer wires: 10% left 35 nets over the ratio after run 020's route, and the
+# detailed routes of nets over 100 fF came out about 1.3 times their global routes, so the margin is 30%.
 set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]]
-repair_antennas -ratio_margin 10 -iterations 3
+repair_antennas -ratio_margin 30 -iterations 3
 check_placement -verbose
 set diodes [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]] - $diodes_before}]
 utl::report "Antenna: $diodes diodes added"

@@ -19,8 +19,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} {
     error "eco_close_shift_list: $::env(ECO_SHIFT_DB) holds no global routes"
 }
-estimate_parasitics -global_routing
-eco_read_spef $::env(ECO_SPEF) $::env(ECO_CHANGED)
+eco_read_global_parasitics $::env(ECO_SPEF) $::env(ECO_CHANGED)
 
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)

@@ -68,6 +68,22 @@ proc eco_read_spef {spef changed_file} {
     }
 }
 
+# Parasitics from the global routes for the listed nets (the global-route estimate for every net, then each corner's
+# copy of the listed nets, spef_keep.py: nets over 80 fF 1.3 times longer at slow and typical, capacitance scaled as
+# the routed extraction), and the routed extraction for the others
+proc eco_read_global_parasitics {spef changed_file} {
+    set global [file rootname $changed_file]_global.spef
+    estimate_parasitics -global_routing -spef_file $global
+    foreach corner $::env(CORNERS) {
+        set large [expr {$corner eq "fast" ? 1.0 : 1.3}]
+        set kept [file rootname $global]_${corner}_kept.spef
+        exec python3 [file join $::eco_project_root scripts spef_keep.py] [file rootname $global]_$corner.spef \
+            $changed_file $kept 0.08 $large [dict get $::eco_capacitance_scale $corner]
+        read_spef -corner $corner $kept
+    }
+    eco_read_spef $spef $changed_file
+}
+
 # Parasitics: placement estimates for every net, then the routed extraction for the unchanged ones. Edits outside the
 # resizer's own commands (a cell swap, a filler removal) leave the estimator inconsistent (EST-0104), so they come
 # before this call.
