@@ -110,3 +110,34 @@ Findings
 - The antenna round's route, which would have placed delay cells at the
   functional and shift hold endpoints on the final routes, did not converge
   on this database.
+
+Whole sign-off with --record
+============================
+
+The sign-off command, whole and with --record, on the same GDS in a clone
+at commit 474ffc7 (6 cores): SIGNOFF OPEN, 24 checks pass, drc among them
+(main and extra rules, 5,550 s), lvs, gatesim, power (118.6 mW) and ir
+(0.70%). The open checks and their figures are those of the subset above,
+and mutants 25 of 30 (bar 85%; 17 of 20 control). runs/signoff.csv holds
+its figures.
+
+Causes found after the run
+==========================
+
+Read from this run's databases (5_9_close_wired, 5_9_close_repaired,
+6_final) and extractions:
+
+- The worst setup path's a22oi_1 net read 133 fF on the wiring session's
+  routes, which the repair session used for every net that it did not
+  edit, and 298 fF at typical once routed again from the new global route
+  (round the left SRAM stack). The same held for the flop on 491 fF behind
+  the second worst path. 71 nets grew over 1.5 times plus 20 fF from the
+  wiring session's extraction to the final one; the new global-route
+  estimate flags 61 of them.
+- The functional hold miss at u_ibuf_a and the shift hold misses at the
+  chain links into u_ibuf_a follow a clock-side twin that the round hung on
+  the output of u_ibuf_a's capture clock gate (an slgcp_1): the gate's net
+  went from 122 fF to 346 fF, 1.9 ns at slow.
+- Against the final extraction, the global-route estimate reads nets over
+  100 fF about 1.3 times too low at the median (the detailed router's
+  detours) and nets under 30 fF about 0.85 times too high.

@@ -33,5 +33,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 017   017_closing_round.rst    sign-off       -2.488    -92.3      -0.527     0          0 deck     1,369,812 std  closing round, two full routes; port skew closed; SIGNOFF FAIL
 018   018_weak_buffers.rst     sign-off part  -1.719    -100.4     -0.490     0          -          1,372,125 std  last session without 1x/2x buffers; subset only
 019   019_clock_sides.rst      sign-off       -1.386    -20.32     -1.115     0          0 deck     1,373,870 std  tree buffers across the SRAMs moved, repairs on global routes; SIGNOFF OPEN
-020   020_antenna_round.rst    sign-off part  -1.186    -16.88     -1.412     0          -          1,380,499 std  SRAM pin buffers, hold delays; antenna round trial did not converge; subset only
+020   020_antenna_round.rst    sign-off       -1.186    -16.88     -1.412     0          0 deck     1,380,499 std  SRAM pin buffers, hold delays; antenna round did not converge; SIGNOFF OPEN, recorded
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

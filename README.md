@@ -24,36 +24,26 @@ the make signoff chain. A trial antenna and hold round (make eco-antenna,
 run 020) is not in the chain: its route did not converge on run 020's
 database.
 
-The last whole run of the sign-off command is run 019's, at commit 7a908ce
-with --record (runs/019_clock_sides.rst; runs/signoff.csv): SIGNOFF
+The last whole run of the sign-off command is run 020's, at commit 474ffc7
+with --record (runs/020_antenna_round.rst; runs/signoff.csv): SIGNOFF
 OPEN. It passes lock, design, size, structure, placement, bench,
-crossings, coverage, equiv, grid, parasitics, corners, macros, lvs, power,
-ir, routing, exceptions, sdc, constrained, gatesim, rtl, drc (main and
-extra rules, 5,853 s) and goals (24 checks).
+crossings, coverage, equiv, grid, parasitics, corners, macros, lvs, power
+(118.6 mW), ir, routing, exceptions, sdc, constrained, gatesim, rtl, drc
+(main and extra rules, 5,550 s) and goals (24 checks).
 Open, with figures and causes in signoff/pending:
 
-- slack: setup -1.386 ns at func and capture slow (51 endpoints, TNS
-  -20.3 ns); hold -0.500 ns at func slow on the three BIST compare
-  registers of u_ibuf_a; shift hold -1.115 ns at slow on 44 chain links;
-- clocks: clock slew 670 ps at typical at 9 register clock pins (85 in run
-  017); port skew passes;
-- electrical: 32 slew and 23 capacitance misses at slow;
-- antenna: 48 nets over the ratio;
-- mutants: 24 of 30 at that commit (25 of 30 with the stuck-cell BIST passes
-  that the bench has since gained).
+- slack: setup -1.186 ns at func and capture slow (62 endpoints, TNS
+  -16.9 ns); hold -0.722 ns at func slow on the BIST compare registers of
+  u_ibuf_a; capture hold -0.0015 ns (1 endpoint); shift hold -1.412 ns at
+  slow (50 endpoints at typical);
+- clocks: clock slew 663 ps at typical at 8 register clock pins; port skew
+  passes;
+- electrical: 26 slew and 16 capacitance misses at slow;
+- antenna: 35 nets over the ratio;
+- mutants: 25 of 30 (bar 85%).
 
-Run 020 (runs/020_antenna_round.rst) is the closing round as the make
-signoff chain now runs it, with buffers at SRAM pins on long wires, delay
-cells barred from the drive and setup repairs and delay cells after the
-hold repair. The sign-off command's subset on its GDS (slack, clocks,
-electrical, antenna and routing; no --record, so not signed off): setup
--1.186 ns (62 endpoints, TNS -16.9 ns), hold -0.722 ns at func slow (the
-same BIST compare registers), capture hold -0.0015 ns (1 endpoint), shift
-hold -1.412 ns on 46 chain links, clock slew 663 ps at typical at 8 register clock pins (port skew passes), 26 slew and 16
-capacitance misses at slow, 35 antenna nets, routing pass. The project's
-checks on its GDS pass. The trial antenna and hold round, which would put
-delay cells at the functional and shift hold endpoints on the final routes,
-did not converge on run 020's routes.
+Run 019 (runs/019_clock_sides.rst) was the run before, also with --record
+(setup -1.386 ns, shift hold -1.115 ns, 48 antenna nets).
 
 Causes that stay open: the worst setup paths cross an SRAM stack between
 gates that placement put on both sides of it, since placement knew nothing
@@ -70,31 +60,31 @@ this README and from the runs named in the table.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -1.386 ns (51 endpoints, TNS -20.3 ns; nets round the SRAM stacks); hold -0.500 ns at slow, -0.049 ns at fast (BIST compare registers of u_ibuf_a); open | run 019, sign-off slack |
-| Capture and shift | setup and hold met at slow and fast | capture setup -1.386 ns at slow; shift hold -1.115 ns at slow on 44 chain links (skew of moved tree buffers); open | run 019, sign-off slack |
-| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 32 slew and 23 capacitance misses at slow; port buffers pass; open | run 019, sign-off electrical |
+| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -1.186 ns (62 endpoints, TNS -16.9 ns; nets round the SRAM stacks); hold -0.722 ns at slow, -0.122 ns at fast (BIST compare registers of u_ibuf_a); open | run 020, sign-off slack |
+| Capture and shift | setup and hold met at slow and fast | capture setup -1.186 ns at slow, capture hold -0.0015 ns (1 endpoint); shift hold -1.412 ns at slow on chain links into u_ibuf_a (skew of moved tree buffers); open | run 020, sign-off slack |
+| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 26 slew and 16 capacitance misses at slow; port buffers pass; open | run 020, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 670 ps at typical at 9 register clock pins (85 in run 017); open | run 019, sign-off clocks |
-| Crossings | every crossing listed with its scheme | pass | run 019, sign-off crossings |
-| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 019 |
-| Routing | no overflow, no violation, no open or short, antenna rules | 0 overflow, 0 violations, sign-off routing pass; antenna: 48 nets over the ratio, open | run 019 |
-| DRC | the kit's deck, main and extra rules | pass | run 019, sign-off drc |
-| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 019, sign-off lvs |
-| Equivalence | final netlist equal to the synthesized one | pass | run 019, sign-off equiv |
-| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 019, make check-layout |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 663 ps at typical at 8 register clock pins (85 in run 017); open | run 020, sign-off clocks |
+| Crossings | every crossing listed with its scheme | pass | run 020, sign-off crossings |
+| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 020 |
+| Routing | no overflow, no violation, no open or short, antenna rules | 0 overflow, 0 violations, sign-off routing pass; antenna: 35 nets over the ratio, open | run 020 |
+| DRC | the kit's deck, main and extra rules | pass | run 020, sign-off drc |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 020, sign-off lvs |
+| Equivalence | final netlist equal to the synthesized one | pass | run 020, sign-off equiv |
+| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 020, make check-layout |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
 | COLM0 rate, 8 lanes | 40 cycles per block | 40.000 | bench test=workload_colm |
 | Cells | about 31,000, at most 62,000 | 55,055 synthesized; sign-off size pass | run 001 |
-| Utilization | 56% | 55.9% outline, 66.5% final with tree, repairs and taps | run 019, make check-layout |
-| Scan groups and chains | four quarters, 16 chains within 5% | 2,280 per group, 16 chains of 570 | run 019, make check-layout |
-| Scan shift simulation | every chain of the final netlist | 16 of 16 | run 019, scripts/scan_shift_sim |
-| Scan enable structure | every SCE pin on scan_en_q | pass (9,286 pins, one SRAM clock gate tied low by design) | run 019, make check-scan-enable |
-| Hold buffers | under 8% of cell area, func and shift together | 3.62% | run 019, make check-layout |
-| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.70% at 118.6 mW (run 019); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off ir |
+| Utilization | 56% | 55.9% outline, 66.7% final with tree, repairs and taps | run 020, make check-layout |
+| Scan groups and chains | four quarters, 16 chains within 5% | 2,280 per group, 16 chains of 570 | run 020, make check-layout |
+| Scan shift simulation | every chain of the final netlist | 16 of 16 | run 020, scripts/scan_shift_sim |
+| Scan enable structure | every SCE pin on scan_en_q | pass (9,286 pins, one SRAM clock gate tied low by design) | run 020, make check-scan-enable |
+| Hold buffers | under 8% of cell area, func and shift together | 3.67% | run 020, make check-layout |
+| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.70% at 118.6 mW (run 020); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off ir |
 | Bench on RTL | 12 runs pass | 12 of 12 | sign-off bench |
-| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 019, sign-off gatesim |
-| Coverage | 90% lines and branches | lines 99.2%, branches 98.8% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 at run 019's commit, 25 of 30 with the bench's stuck-cell BIST passes (a mutants check on that bench before commit 9d8749b); 17 of 20 control; open | sign-off mutants |
+| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 020, sign-off gatesim |
+| Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 020, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes); 17 of 20 control; open | run 020, sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 7.004 ns slow, 2.767 ns fast | `make views`, run 014 |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
