@@ -477,9 +477,10 @@ set changed [final_hold_delays $changed "after the repair"]
 # while scan_en is 1, which the functional and capture modes hold at 0, so delay cells there change the shift paths
 # alone. Each link gets a delay cell for each 0.25 ns of its shortfall (a dlygate4sd3_1 at fast; 0.55 ns at slow),
 # at most eight, as far as its shift-mode setup slack allows at 0.6 ns a cell.
-# The margin is 0.15 ns: on run 020's repair database the session listed the worst link at -0.90 ns, and the sign-off
-# command read -1.41 ns on the final routes, so the estimate is coarse; the links' shift setup slack is about 19 ns.
-set shift_margin 0.15
+# The margin is the functional one. At 0.15 ns (run 021) 1,895 links took delay cells; legalising them displaced
+# cells by 24 um on average and up to 200 um, and the final routes gave 103 slew and 50 capacitance misses at slow
+# (flops driving delay cells far away) and setup -1.66 ns, while shift hold still missed by up to 0.26 ns.
+set shift_margin $hold_margin
 set shift_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_shift_copy.odb
 set shift_list [file rootname $::env(ECO_CHANGED)]_shift_hold.txt
 eco_write_names $::env(ECO_CHANGED) $changed
