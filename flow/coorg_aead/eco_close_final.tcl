@@ -377,15 +377,17 @@ utl::report "Macro pins: $macro_inputs inputs and $macro_outputs outputs buffere
 final_legalize $before
 set changed [eco_changed_nets $before $changed]
 final_parasitics $changed
-# Drive and setup repairs without the 1x and 2x buffers, and with 20% margins: in run 017 the buffers that these
+# Drive and setup repairs without the 1x and 2x buffers: in run 017 the buffers that these
 # repairs chose on estimates (a buf_1 on loads from y = 1,073 to 1,406 um, 267 fF once routed) set the worst paths
 # after the final route. The resizer takes delay cells for buffers too: with the 1x and 2x buffers barred, run 018's
 # drive repair put a dlygate4sd2_1 on 222 fF as a fanout buffer (1.50 ns at slow on its worst path), so they are
 # barred as well. Hold repair keeps every buffer and delay cell.
 set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate4sd*}]
 set_dont_use $weak_buffers
+# Margins of 30%: nets over 100 fF came out of run 020's detailed route 1.6 to 1.9 times their global-route estimate
+# at the 90th percentile, and the estimate for changed nets already carries a factor of 1.3
 set before [eco_snapshot]
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 final_legalize $before
 set changed [eco_changed_nets $before $changed]
 final_parasitics $changed
