@@ -2,8 +2,12 @@
 # eco_patch.tcl: detailed routing of the changed nets alone
 # ---------------------------------------------------------------------------
 # The router does not read back the wires of a routed .odb of this design (DRT-1010 on SRAM pins and ports, and over a
-# million violations with those nets taken out, run 017), but it reads the same wires from DEF. DEF drops the module
-# hierarchy and the dont_touch marks, so the routes go back into the edited .odb rather than the DEF session's.
+# million violations with those nets taken out, run 017); on run 017's antenna round it read them from DEF. DEF drops
+# the module hierarchy and the dont_touch marks, so the routes go back into the edited .odb rather than the DEF
+# session's. A probe of run 020's databases found the cause: the router's own wires hold no diagonal, but
+# extract_parasitics re-encodes every wire as ordered paths and drops the router's patch shapes, and the router reads
+# an extended point after a turn in that encoding as a diagonal. A DEF written from such a database keeps the
+# encoding, so the DEF session fails as well when the database was extracted before it was written.
 
 # ---------------------------------------------------------------------------
 # Edited database
@@ -193,8 +197,8 @@ proc eco_patch_open {names} {
     global_route -end_incremental
 }
 
-# The router also refuses some wires that it wrote, read back from DEF: in run 020 it stopped on 83 nets at SRAM
-# pins and ports (DRT-1010, a jog read as a diagonal segment). Those nets are routed again too, up to four times.
+# The router also refuses wires of an extracted database, read back from DEF: in run 020 it stopped on 83 nets at SRAM
+# pins and ports (DRT-1010, see above). Those nets are routed again too, up to four times.
 proc eco_patch_route {names report log_file} {
     set block [ord::get_db_block]
     eco_patch_open $names
