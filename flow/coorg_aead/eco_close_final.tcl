@@ -410,6 +410,13 @@ eco_report "After the repairs, global routes on changed nets"
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
+# Location in um of a pin, where its delay cells go: without one, insert_buffer put them between driver and load,
+# and in run 022 a delay cell at fetch[108] of the offset unit of share A drove 446 fF to its register
+proc final_pin_location {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Delay cells at the functional hold endpoints under the margin; returns the changed nets. Where the setup slack
 # allows no dlygate4sd3_1, one shorter delay cell serves a small shortfall: in run 021's session four output
 # registers were left at up to -0.064 ns with 0.55 ns of setup slack.
@@ -455,8 +462,9 @@ proc final_hold_delays {changed title} {
             utl::report [format "Hold: %s left, slack %.3f ns, setup slack %.3f ns" $name $slack $setup_slack]
             continue
         }
+        set location [final_pin_location $pin]
         foreach cell $cells {
-            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name final_hold$hold_index \
+            insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name final_hold$hold_index \
                 -net_name final_hold${hold_index}_net
             incr hold_index
         }
@@ -519,8 +527,9 @@ foreach line [split [read $list_file] "\n"] {
         utl::report [format "Shift hold: %s left, slack %.3f ns, setup slack %.3f ns" $name $slack $setup_slack]
         continue
     }
+    set location [final_pin_location $pin]
     for {set cell 0} {$cell < $cells} {incr cell} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
             -buffer_name final_hold$hold_index -net_name final_hold${hold_index}_net
         incr hold_index
     }
