@@ -119,7 +119,8 @@ eco-close: $(SRAM_VIEWS)
 # detailed wires, then only the changed nets routed again in a session read from DEF (eco_patch.tcl), whose routes
 # are copied back into the edited database (5_10_antenna). On run 017's routes it took the antenna nets from 49 to 4;
 # on run 020's the router refused 83 nets' wires read from DEF, and with those nets routed again as well its first
-# pass had 17,710 violations at 30% (stopped).
+# pass had 17,710 violations at 30% (stopped). Cause, found later: the hold sessions write the database after
+# extract_parasitics, which re-encodes every wire in a form that the router misreads and drops its patch shapes.
 PATCH          = $(CURDIR)/$(OBJECTS)/eco_patch
 PATCH_CORES    = 12
 ANTENNA_INPUT  = 5_route

@@ -36,4 +36,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 020   020_antenna_round.rst    sign-off       -1.186    -16.88     -1.412     0          0 deck     1,380,499 std  SRAM pin buffers, hold delays; antenna round did not converge; SIGNOFF OPEN, recorded
 021   021_route_changes.rst    sign-off part  -1.656    -24.51     -0.257     0          -          1,411,128 std  nets timed by new routes; 1,901 shift delay cells spread the channels; subset only
 022   022_scaled_estimates.rst sign-off part  -2.268    -116.0     -0.268     0          -          1,412,089 std  scaled route estimates, second hold pass, 0.15 ns shift margin; subset only
+023   023_shift_margin.rst     sign-off part  -1.307    -29.09     -0.308     0          -          1,387,601 std  shift delays at 0.06 ns (336 cells), 30% drive margins; func hold closed; subset only
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

@@ -19,10 +19,9 @@ channels.
 The block is not signed off. The RTL is frozen (section 9.2 of the
 specification). The release database (runs 011 to 013) went through ECO
 rounds on the routed database: the first round (run 014), the driver round
-(run 016) and the closing round (runs 017 to 020, make eco-close), all in
+(run 016) and the closing round (runs 017 to 023, make eco-close), all in
 the make signoff chain. A trial antenna and hold round (make eco-antenna,
-run 020) is not in the chain: its route did not converge on run 020's
-database.
+run 020) is not in the chain: its route did not converge.
 
 The last whole run of the sign-off command is run 020's, at commit 474ffc7
 with --record (runs/020_antenna_round.rst; runs/signoff.csv): SIGNOFF
@@ -30,33 +29,40 @@ OPEN. It passes lock, design, size, structure, placement, bench,
 crossings, coverage, equiv, grid, parasitics, corners, macros, lvs, power
 (118.6 mW), ir, routing, exceptions, sdc, constrained, gatesim, rtl, drc
 (main and extra rules, 5,550 s) and goals (24 checks).
-Open, with figures and causes in signoff/pending:
+Open: slack (setup -1.186 ns, 62 endpoints; hold -0.722 ns at func slow;
+shift hold -1.412 ns), clocks (slew 663 ps at 8 register clock pins),
+electrical (26 slew and 16 capacitance misses at slow), antenna (35 nets)
+and mutants (25 of 30, bar 85%).
 
-- slack: setup -1.186 ns at func and capture slow (62 endpoints, TNS
-  -16.9 ns); hold -0.722 ns at func slow on the BIST compare registers of
-  u_ibuf_a; capture hold -0.0015 ns (1 endpoint); shift hold -1.412 ns at
-  slow (50 endpoints at typical);
-- clocks: clock slew 663 ps at typical at 8 register clock pins; port skew
-  passes;
-- electrical: 26 slew and 16 capacitance misses at slow;
-- antenna: 35 nets over the ratio;
-- mutants: 25 of 30 (bar 85%).
+Runs 021 to 023 changed the closing round's last two sessions and were
+judged by the sign-off command's subset (slack, clocks, electrical,
+antenna, routing) without --record, so none of them is signed off. Run 023
+(runs/023_shift_margin.rst, commit 6509045) is the closing round as the
+make signoff chain now runs it, but for one later change that has not been
+run (commit b28fcac: delay cells at the pin that they delay). Against run
+020 it closes functional hold at slow and typical (-0.043 ns at fast on 7
+key store words into an SRAM) and capture hold, takes shift hold to
+-0.308 ns (9 chain links at slow, 37 at fast) and the electrical misses to
+13 slew and 9 capacitance at slow; setup is -1.307 ns (115 endpoints, TNS
+-29.1 ns), clock slew 563 ps at 8 register clock pins, and 58 nets break the antenna rule. The
+project's checks on its GDS pass (hold buffers 4.08%, utilization 66.9%).
+Runs 021 and 022 (runs/021_route_changes.rst, runs/022_scaled_estimates.rst)
+found the causes: the repair session had timed most nets by their old
+wiring while routing them afresh, a clock-side twin hung on a clock gate
+set run 020's hold misses, and shift-mode delay cells at a wide margin
+(1,901 cells) spread the channels between the SRAM rows.
 
-Run 019 (runs/019_clock_sides.rst) was the run before, also with --record
-(setup -1.386 ns, shift hold -1.115 ns, 48 antenna nets).
-
-Causes that stay open: the worst setup paths cross an SRAM stack between
-gates that placement put on both sides of it, since placement knew nothing
-of the macros' blockage of upright wires (a net of 510 um apart runs
-1,973 um round the stack's end), and no ECO round moves an existing logic
-cell; the last clock pins over the slew limit sit on leaf nets that run
-round the congestion of the centre channel; the functional and shift hold
-misses follow the tree buffers that the closing round moved, which it times
-in the functional mode on global routes only; and the router refuses some
-of its own wires at SRAM pins and ports when it reads them back, from the
-database or from DEF (DRT-1010), so every repair after the last route still
-costs a full route. The figures below come from the commit that carries
-this README and from the runs named in the table.
+Causes that stay open: the final route still makes some long nets longer
+than the repair session's estimate (setup, electrical); the shift-mode
+estimate misses by about 0.3 ns at the offset unit's chain links; the
+antenna repair runs on global routes, since a repair on the detailed wires
+needs a route of the changed nets alone, and the router refuses wires of
+a database that was extracted before it was written (DRT-1010: the
+extraction re-encodes the router's wires and drops its patch shapes, found
+by a probe of run 020's databases); the last clock pins over the slew
+limit sit on leaf nets round the congestion of the centre channel. The
+figures below are run 020's recorded ones unless the source names another
+run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
