@@ -124,12 +124,16 @@ depart from the plan:
   a fresh global and detailed route, then, after the port register change,
   the tree buffers moved across the SRAMs and the drive, setup and hold
   repairs on the extraction and a fresh global route, a full detailed route
-  again, since the router cannot start from wires that it wrote when it
-  reads them from the database (run 017). The trial antenna round
-  (make eco-antenna) routes only the nets it changes, in a session read
-  from DEF, where the router took run 017's other wires as a start, and
-  copies the routes back into the database; on run 020's routes the router
-  refused 83 nets' wires there too (run 020).
+  again, since the router cannot start from wires of a database that was
+  extracted before it was written (run 017; the cause was found on run
+  020's databases: extract_parasitics re-encodes the router's wires in a
+  form that the router misreads). The repair session times the nets that
+  its new global route lengthens by that route (run 021), and times the
+  shift mode in a session of its own on a copy of its database. The trial
+  antenna round (make eco-antenna) routes only the nets it changes, in a
+  session read from DEF, and copies the routes back into the database; on
+  run 020's routes the router refused 83 nets' wires there too (run 020),
+  since its hold sessions write the database after their extraction.
 - No published COLM0 test vector was available. COLM0 is checked against the
   project's reference model, whose COLM0 part rests on round trips,
   single-bit rejection and a second closed form of the masks.
