@@ -82,8 +82,7 @@
     "plusargs": [
       "+test=vectors",
       "+test=mixed +seed=3",
-      "+test=invalid",
-      "+test=long",
+      "+test=invalid,long",
       "+test=keys",
       "+test=reseed",
       "+test=bist",
@@ -91,7 +90,8 @@
       "+test=workload_ocb",
       "+test=workload_colm",
       "+test=scan",
-      "+test=shift_power"
+      "+test=shift_power",
+      "+test=late_beats"
     ]
   },
   "spec": "doc/specification.rst",

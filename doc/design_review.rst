@@ -38,7 +38,7 @@ R6    whitening key had no read cycle; 16 lanes  serious  11 reads per call in t
       missed the rate                                     writes yield to reads
 R7    tag compared unmasked: chosen wrong tags   serious  compare in shares by a DOM zero test,      test=mixed (wrong tag in every byte and in the
       leak the tag byte by byte                           one-bit result unmasked                    last bit); share structure script
-R8    2,064-byte decryption neither verified     serious  verified release up to 2,048 bytes;        test=long
+R8    2,064-byte decryption neither verified     serious  verified release up to 2,048 bytes;        test=invalid,long
       nor released                                        longer only with release-before-verify
 R9    location-ordered chains join share A and   serious  chains stitched within a group and a       scan stitch script (fails on a cross link);
       share B flip-flops                                  share domain                               structure script after scan

@@ -353,6 +353,73 @@ def case_reload(name, seed):
     return case
 
 
+# ---------------------------------------------------------------------------
+# late_keys: slot 3 reloaded while its message waits behind slot 15
+# ---------------------------------------------------------------------------
+
+LATE_LONG_LENGTH = 3000
+LATE_MESSAGE_LENGTH = 32
+
+
+def late_keys():
+    rng = random.Random(14)
+    return rng.randbytes(16), rng.randbytes(16), rng.randbytes(16)
+
+
+def case_late_keys(name, seed, second):
+    # Both files carry the same frames, so each key of slot 3 has its own results
+    first_key, second_key, queue_key = late_keys()
+    case = Case(name, seed)
+    case.load(3, second_key if second else first_key)
+    case.load(15, queue_key)
+    rng = random.Random(15)
+
+    # Queue: one long message and two short ones on slot 15
+    case.beats += case.encrypt_frame(15, MODE_OCB, rng.randbytes(16), rng.randbytes(LATE_LONG_LENGTH),
+                                     rng.randbytes(ocb.NONCE_BYTES))
+    case.beats += case.encrypt_frame(15, MODE_OCB, b"", rng.randbytes(16), rng.randbytes(ocb.NONCE_BYTES))
+    case.beats += case.decrypt_frame(15, MODE_COLM0, rng.randbytes(8), rng.randbytes(24),
+                                     nonce=rng.randbytes(colm0.NONCE_BYTES))
+
+    # Messages on slot 3: OCB and COLM0, encrypt then decrypt
+    for mode in (MODE_OCB, MODE_COLM0):
+        size = ocb.NONCE_BYTES if mode == MODE_OCB else colm0.NONCE_BYTES
+        ad = rng.randbytes(8)
+        message = rng.randbytes(LATE_MESSAGE_LENGTH)
+        case.beats += case.encrypt_frame(3, mode, ad, message, rng.randbytes(size))
+        case.beats += case.decrypt_frame(3, mode, ad, message, nonce=rng.randbytes(size))
+    return case
+
+
+# ---------------------------------------------------------------------------
+# late_sections: decryptions with good tags, then OCB frames with AD
+# ---------------------------------------------------------------------------
+
+def case_late_sections():
+    case = Case("late_sections", 16)
+    rng = case.rng
+    case.load(7)
+
+    # Tag section held back: both modes, every pairing of lengths, both release rules
+    for mode in (MODE_OCB, MODE_COLM0):
+        for ad_length in (0, 13, 24):
+            for message_length in (0, 16, 100):
+                for release in (False, True):
+                    case.beats += case.decrypt_frame(7, mode, rng.randbytes(ad_length),
+                                                     rng.randbytes(message_length), release)
+
+    # Nonce held back: the frames from the first encryption on. The low six bits of the nonce set the shift
+    # of Stretch, one large and one middle value.
+    for bottom, decrypt in ((63, False), (39, True)):
+        nonce = rng.randbytes(ocb.NONCE_BYTES - 1) + bytes([(rng.randrange(4) << 6) | bottom])
+        ad, message = rng.randbytes(24), rng.randbytes(16)
+        if decrypt:
+            case.beats += case.decrypt_frame(7, MODE_OCB, ad, message, nonce=nonce)
+        else:
+            case.beats += case.encrypt_frame(7, MODE_OCB, ad, message, nonce)
+    return case
+
+
 def all_cases():
     return [
         case_vectors(),
@@ -366,6 +433,9 @@ def all_cases():
         case_half(),
         case_reload("reload_first", 11),
         case_reload("reload_second", 12),
+        case_late_keys("late_keys_first", 17, False),
+        case_late_keys("late_keys_second", 18, True),
+        case_late_sections(),
     ]
 
 

@@ -439,7 +439,8 @@ module sequencer_control
         plan_valid = 1'b1;
         plan_type  = BUILD_OCB_KTOP;
       end else if (ad_left != 13'd0) begin
-        plan_valid = l_done;
+        // The Ktop handler runs up to 16 steps, so no result may follow it before it ends
+        plan_valid = l_done && ktop_done;
         if ((ad_left == 13'd1) && ad_partial) begin
           plan_type = BUILD_OCB_AD_PART;
         end else begin
@@ -1164,6 +1165,8 @@ module sequencer_control
           handler_b        = 6'd1 << B_SUM;
           handler_dest     = 7'd1 << D_OUTPUT;
         end else if (handler_step == 3'd0) begin
+          // The received tag must be in the input register first
+          handler_wait = !prepare_done;
           handler_a    = 8'd1 << A_RESULT;
           handler_b    = 6'd1 << B_INPUT;
           handler_dest = 7'd1 << D_INPUT;

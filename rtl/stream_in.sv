@@ -79,7 +79,9 @@ module stream_in
   logic [1:0][63:0] entry_data;
   logic [1:0][7:0]  entry_keep;
   logic [1:0]       entry_last;
+  logic [1:0]       entry_header;
   logic [1:0]       entry_clk;
+  logic             port_header;
   logic             write_entry;
   logic             read_entry;
   logic [1:0]       entries_claimed;
@@ -104,22 +106,38 @@ module stream_in
     logic [63:0] data;
     logic [7:0]  keep;
     logic        last;
+    logic        header;
 
     always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
       if (!rst_n) begin
-        data <= '0;
-        keep <= '0;
-        last <= 1'b0;
+        data   <= '0;
+        keep   <= '0;
+        last   <= 1'b0;
+        header <= 1'b0;
       end else begin
-        data <= s_axis_tdata;
-        keep <= s_axis_tkeep;
-        last <= s_axis_tlast;
+        data   <= s_axis_tdata;
+        keep   <= s_axis_tkeep;
+        last   <= s_axis_tlast;
+        header <= port_header;
       end
     end
 
-    assign entry_data[entry] = data;
-    assign entry_keep[entry] = keep;
-    assign entry_last[entry] = last;
+    assign entry_data[entry]   = data;
+    assign entry_keep[entry]   = keep;
+    assign entry_last[entry]   = last;
+    assign entry_header[entry] = header;
+  end
+
+  // Every frame ends with tlast, including one cut short or one discarded
+  // for running long, so the beat after a tlast beat is always a header.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_header <= 1'b1;
+    end else if (flush_buffers) begin
+      port_header <= 1'b1;
+    end else if (s_axis_tready && s_axis_tvalid) begin
+      port_header <= s_axis_tlast;
+    end
   end
 
   assign beat_valid = entry_valid[read_entry];
@@ -333,8 +351,6 @@ module stream_in
                          !slot_saturated[beat_data[3:0]];
   assign framing_push  = (section == SECTION_DONE) && !framing_full;
 
-  // No frame under way, no beat held and no accepted message unfinished
-  assign idle = (section == SECTION_HEADER) && !(|entry_valid) && !(|slot_in_use);
   assign beat_take     = header_accept || mask_used || ((section == SECTION_DISCARD) && beat_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -630,6 +646,11 @@ module stream_in
 
   logic [KEY_SLOTS-1:0][3:0] use_count;
   logic                      use_clk;
+  logic                      header_taken;
+
+  // A slot is in use from the cycle its header is taken at the port, so
+  // key_ready, registered one cycle later, already turns the slot away.
+  assign header_taken = s_axis_tready && s_axis_tvalid && port_header;
 
   // One gate serves every slot. A header and a release on the same slot in
   // one cycle open it without a change, which keeps the enable short.
@@ -643,11 +664,16 @@ module stream_in
   for (genvar slot = 0; slot < KEY_SLOTS; slot++) begin : g_use
     logic increment;
     logic decrement;
+    logic held;
+    logic arriving;
 
     assign increment            = header_accept && (beat_data[3:0] == 4'(slot));
     assign decrement            = slot_release && (slot_release_index == 4'(slot));
+    assign held                 = (entry_valid[0] && entry_header[0] && (entry_data[0][3:0] == 4'(slot)))
+                               || (entry_valid[1] && entry_header[1] && (entry_data[1][3:0] == 4'(slot)));
+    assign arriving             = header_taken && (s_axis_tdata[3:0] == 4'(slot));
     assign slot_saturated[slot] = &use_count[slot];
-    assign slot_in_use[slot]    = |use_count[slot];
+    assign slot_in_use[slot]    = (|use_count[slot]) || held || arriving;
 
     always_ff @(posedge use_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -661,5 +687,8 @@ module stream_in
       end
     end
   end
+
+  // No frame under way, no beat held and no accepted message unfinished
+  assign idle = (section == SECTION_HEADER) && !(|entry_valid) && !(|use_count);
 
 endmodule

@@ -215,6 +215,7 @@ module coorg_aead_tb;
   int unsigned seed = 1;
   real         watchdog_ns = 1.0e6;
   logic        monitors_on = 1'b0;
+  logic        stop_early = 1'b1;
 
   function automatic int total_errors();
     return errors + u_sink.errors + u_keys.errors + u_lite.errors;
@@ -246,7 +247,7 @@ module coorg_aead_tb;
   initial begin
     forever begin
       #(500.0);
-      if (total_errors() > 0) begin
+      if (stop_early && total_errors() > 0) begin
         #(2000.0);
         finish_run();
       end
@@ -1678,6 +1679,485 @@ module coorg_aead_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Late beats
+  // ---------------------------------------------------------------------------
+  localparam logic [3:0] LATE_SLOT       = 4'd3;
+  localparam int         LATE_QUEUE      = 3;
+  localparam int         LATE_FIRST      = 3;
+  localparam int         LATE_TAG_PAUSE  = 400;
+  localparam int         LATE_TIMEOUT    = 1500;
+  localparam int         LATE_LONG_LIMIT = 40000;
+
+  // The slot is freed when the status is queued for output, and key_ready may follow before the status beat
+  // has left, so a word is allowed in the last cycles before that beat.
+  localparam int         RELEASE_LEAD    = 16;
+
+  string       late_files [2] = '{"late_keys_first", "late_keys_second"};
+  int          late_key = 0;
+  int          restarts = 0;
+  int          longest_wait = 0;
+
+  // Handshakes with the number of the cycle whose closing edge takes them. They are sampled a quarter period
+  // after the falling edge, when every driver has moved.
+  logic        watching = 1'b0;
+  logic        frame_open = 1'b0;
+  logic [63:0] header_cycles [$];
+  logic [63:0] key_cycles [$];
+  logic [63:0] status_cycles [$];
+
+  initial begin
+    forever begin
+      wait (watching);
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (watching && s_axis_tvalid && s_axis_tready) begin
+        if (!frame_open) begin
+          header_cycles.push_back(cycle);
+        end
+        frame_open = !s_axis_tlast;
+      end
+      if (watching && key_valid && key_ready) begin
+        key_cycles.push_back(cycle);
+      end
+      if (watching && m_axis_tvalid && m_axis_tready && m_axis_tuser) begin
+        status_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  task automatic clear_handshakes();
+    header_cycles.delete();
+    key_cycles.delete();
+    status_cycles.delete();
+  endtask
+
+  // A hung message leaves only the core reset. The slots are invalid after it, and the caller loads them.
+  task automatic late_restart();
+    u_lite.tick();
+    restarts++;
+    apply_resets(0, CORE_RESET_CYCLES, 0, 0);
+    while (stream_busy || keys_busy) begin
+      @(negedge clk);
+    end
+    frame_open = 1'b0;
+    settle_after_core_reset();
+  endtask
+
+  task automatic await_status(input int want, input int timeout, output logic arrived);
+    int waited;
+    waited = 0;
+    while (u_sink.received_status < want && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    arrived = (u_sink.received_status >= want);
+  endtask
+
+  // Expected beats that did not come are dropped at the status beat, so the next message starts in step
+  task automatic drop_missing();
+    wait_cycles(4);
+    if (u_sink.pending() > 0) begin
+      error($sformatf("%0d expected m_axis beats missing when the status beat came", u_sink.pending()));
+      u_sink.flush();
+    end
+  endtask
+
+  // One frame whose first `held` beats are followed by s_axis_tvalid low for `pause` cycles
+  task automatic late_message(input int frame, input int held, input int pause, output logic hung);
+    int   status_before;
+    int   first;
+    int   waited;
+    logic arrived;
+    status_before = u_sink.received_status;
+    first = u_stream.frame_first[frame];
+    u_sink.expect_messages(frame, 1);
+    stream_busy = 1'b1;
+    fork
+      begin
+        int start;
+        start = restarts;
+        u_stream.send_beats(first, first + held - 1);
+        repeat (pause) @(negedge clk);
+        if (restarts == start) begin
+          u_stream.send_beats(first + held, u_stream.frame_last[frame]);
+        end
+        stream_busy = 1'b0;
+      end
+    join_none
+    waited = 0;
+    while (stream_busy && waited < pause + LATE_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (u_sink.received_status == status_before && waited < LATE_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    arrived = (u_sink.received_status > status_before);
+    if (arrived && waited > longest_wait) begin
+      longest_wait = waited;
+    end
+    hung = !arrived || stream_busy;
+    if (stream_busy) begin
+      error($sformatf("frame %0d: s_axis stopped taking its beats", frame));
+    end
+    else if (hung) begin
+      error($sformatf("frame %0d: every beat taken, no status beat in %0d cycles", frame, LATE_TIMEOUT));
+    end
+    if (hung) begin
+      late_restart();
+    end
+    else begin
+      drop_missing();
+    end
+  endtask
+
+  // Failing cases of one group, counted and named for the log
+  int          group_failed = 0;
+  int          group_total = 0;
+  string       group_cases = "";
+
+  task automatic count_case(input logic failed, input string name);
+    group_total++;
+    if (failed) begin
+      group_failed++;
+      group_cases = {group_cases, " (", name, ")"};
+    end
+  endtask
+
+  task automatic report_group(input string what);
+    $display("late_beats %s: %0d of %0d fail%s", what, group_failed, group_total, group_cases);
+    $display("late_beats %s: status beat at most %0d cycles after the last beat", what, longest_wait);
+    group_failed = 0;
+    group_total = 0;
+    group_cases = "";
+    longest_wait = 0;
+  endtask
+
+  // Frames and expected output from one file, key words from the same or the other. Slot 3 holds the key of
+  // late_files[late_key].
+  task automatic late_case(input int stream_file, input int key_file);
+    logic found;
+    load_case(late_files[stream_file]);
+    if (key_file != stream_file) begin
+      u_keys.load({"tests/cases/", late_files[key_file], ".key.hex"}, found);
+    end
+    u_keys.key_slot = LATE_SLOT;
+    wait_cycles(4);
+  endtask
+
+  task automatic late_keys_load();
+    late_case(0, 0);
+    load_keys();
+    late_key = 0;
+  endtask
+
+  task automatic late_keys_reset();
+    late_restart();
+    late_keys_load();
+  endtask
+
+  // Words for the slot may be taken only from a few cycles before the status beat of the message
+  task automatic check_key_wait(input logic [63:0] header_at, input logic [63:0] status_at);
+    int early;
+    early = 0;
+    foreach (key_cycles[i]) begin
+      if (key_cycles[i] > header_at && key_cycles[i] + RELEASE_LEAD < status_at) begin
+        early++;
+      end
+    end
+    if (key_cycles.size() > 0) begin
+      $display("%s: header in cycle %0d, status beat in cycle %0d, first word in cycle %0d", step, header_at,
+               status_at, key_cycles[0]);
+    end
+    if (early > 0) begin
+      error($sformatf("%0d words for slot %0d taken while its message was pending, the first in cycle %0d", early,
+                      LATE_SLOT, key_cycles[0]));
+    end
+  endtask
+
+  // The new key of slot 3 must serve the next message
+  task automatic late_follow(input int message);
+    logic hung;
+    wait_keys(20000);
+    check_key_valid("slot 3 after its reload");
+    late_key = 1 - late_key;
+    late_case(late_key, late_key);
+    late_message(message, 0, 0, hung);
+    if (hung) begin
+      late_keys_load();
+    end
+  endtask
+
+  // Slot 3 is reloaded from the cycle after its message's header is taken, with `ahead` frames before it
+  task automatic late_reload(input int message, input int ahead, output logic failed);
+    int          errors_before;
+    int          status_before;
+    logic        arrived;
+    errors_before = total_errors();
+    late_case(late_key, 1 - late_key);
+    step = $sformatf("reload behind %0d frames, frame %0d", ahead, message);
+    clear_handshakes();
+    status_before = u_sink.received_status;
+    u_sink.expect_messages(0, ahead);
+    u_sink.expect_messages(message, 1);
+    stream_busy = 1'b1;
+    fork
+      begin
+        int start;
+        start = restarts;
+        u_stream.send_frames(0, ahead);
+        u_stream.send_beats(u_stream.frame_first[message], u_stream.frame_first[message]);
+        if (restarts == start) begin
+          start_key_slot(LATE_SLOT, 1'b0, 4'h0, 1'b0);
+          u_stream.send_beats(u_stream.frame_first[message] + 1, u_stream.frame_last[message]);
+        end
+        stream_busy = 1'b0;
+      end
+    join_none
+
+    await_status(status_before + ahead + 1, LATE_LONG_LIMIT, arrived);
+    if (!arrived) begin
+      error("no status beat for the message");
+      late_keys_reset();
+    end
+    else begin
+      check_key_wait(header_cycles[ahead], status_cycles[ahead]);
+      drop_missing();
+      late_follow(message);
+    end
+    failed = (total_errors() > errors_before);
+  endtask
+
+  // A word and the header in one cycle: the word is offered first, and the frame follows in the first cycle
+  // with key_ready and s_axis_tready both high. Index 0 makes the message end KEY_INVALID, and index 43, after
+  // 0 to 42, completes the load so that the message runs with the new key.
+  task automatic late_meeting(input int message, input logic complete, output logic failed);
+    int          errors_before;
+    int          status_before;
+    int          first;
+    int          waited;
+    logic        arrived;
+    logic        taken;
+    logic [63:0] header;
+    errors_before = total_errors();
+    late_case(complete ? 1 - late_key : late_key, 1 - late_key);
+    step = $sformatf("word %0d with the header, frame %0d", complete ? 43 : 0, message);
+    clear_handshakes();
+    first = u_keys.slot_first_word(LATE_SLOT);
+    header = u_stream.header(message);
+    if (complete) begin
+      for (int i = first; i < first + 43; i++) begin
+        u_keys.send_file_word(i, 1'b0, 4'h0, 1'b0, taken);
+      end
+      key_cycles.delete();
+      u_sink.expect_messages(message, 1);
+    end
+    else begin
+      u_sink.expect_beat(status_beat(header, CODE_KEY_INVALID));
+    end
+
+    status_before = u_sink.received_status;
+    keys_busy = 1'b1;
+    fork
+      begin
+        logic word_taken;
+        u_keys.send_file_word(complete ? first + 43 : first, 1'b0, 4'h0, 1'b0, word_taken);
+        for (int i = first + 1; i < first + 44 && !complete && word_taken; i++) begin
+          u_keys.send_file_word(i, 1'b0, 4'h0, 1'b0, word_taken);
+        end
+        keys_busy = 1'b0;
+      end
+    join_none
+    waited = 0;
+    while (!(key_ready && s_axis_tready) && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    start_stream_frames(message, 1);
+
+    await_status(status_before + 1, LATE_TIMEOUT, arrived);
+    if (!arrived) begin
+      error("no status beat for the message");
+      late_keys_reset();
+    end
+    else begin
+      if (key_cycles.size() == 0 || key_cycles[0] != header_cycles[0]) begin
+        error($sformatf("word and header not taken in one cycle (header in cycle %0d, word in cycle %0d)",
+                        header_cycles[0], (key_cycles.size() > 0) ? key_cycles[0] : 0));
+      end
+      if (key_cycles.size() > 0) begin
+        void'(key_cycles.pop_front());
+      end
+      check_key_wait(header_cycles[0], status_cycles[0]);
+      drop_missing();
+      late_follow(message);
+    end
+    failed = (total_errors() > errors_before);
+  endtask
+
+  // Word 0 of the new key offered `offset` cycles from the header. With `lead` set, a short frame for slot 15
+  // goes just before, so the header waits behind its beats inside the block.
+  task automatic late_offset(input int message, input int offset, input logic lead, output logic failed);
+    int          errors_before;
+    int          status_before;
+    int          mine;
+    logic        arrived;
+    logic [63:0] offered_at;
+    errors_before = total_errors();
+    late_case(late_key, 1 - late_key);
+    step = $sformatf("word offered %0d cycles from the header, frame %0d, %0d ahead", offset, message, lead);
+    clear_handshakes();
+    status_before = u_sink.received_status;
+    mine = int'(lead);
+    if (lead) begin
+      u_sink.expect_messages(1, 1);
+    end
+    u_sink.expect_messages(message, 1);
+    offered_at = '0;
+
+    // The header goes in a cycle with s_axis_tready high, so it is taken in that cycle
+    stream_busy = 1'b1;
+    fork
+      begin
+        int start;
+        start = restarts;
+        if (lead) begin
+          u_stream.send_frames(1, 1);
+        end
+        if (offset < 0) begin
+          offered_at = cycle;
+          start_key_slot(LATE_SLOT, 1'b0, 4'h0, 1'b0);
+          repeat (-offset) @(negedge clk);
+        end
+        while (!s_axis_tready && restarts == start) begin
+          @(negedge clk);
+        end
+        if (offset == 0) begin
+          offered_at = cycle;
+          start_key_slot(LATE_SLOT, 1'b0, 4'h0, 1'b0);
+        end
+        u_stream.send_beats(u_stream.frame_first[message], u_stream.frame_first[message]);
+        if (offset > 0 && restarts == start) begin
+          repeat (offset - 1) @(negedge clk);
+          offered_at = cycle;
+          start_key_slot(LATE_SLOT, 1'b0, 4'h0, 1'b0);
+        end
+        if (restarts == start) begin
+          u_stream.send_beats(u_stream.frame_first[message] + 1, u_stream.frame_last[message]);
+        end
+        stream_busy = 1'b0;
+      end
+    join_none
+
+    await_status(status_before + mine + 1, LATE_TIMEOUT, arrived);
+    if (!arrived) begin
+      error("no status beat for the message");
+      late_keys_reset();
+    end
+    else begin
+      if (header_cycles.size() <= mine || longint'(offered_at) - longint'(header_cycles[mine]) != offset) begin
+        error($sformatf("word offered in cycle %0d, header taken in cycle %0d: not %0d cycles apart", offered_at,
+                        header_cycles.size() > mine ? header_cycles[mine] : 0, offset));
+      end
+      else begin
+        check_key_wait(header_cycles[mine], status_cycles[mine]);
+      end
+      drop_missing();
+      late_follow(message);
+    end
+    failed = (total_errors() > errors_before);
+  endtask
+
+  task automatic test_late_beats();
+    int          frames;
+    int          errors_before;
+    logic        failed;
+    logic        hung;
+    logic [63:0] header;
+
+    bring_up(1'b1);
+    stop_early = 1'b0;
+    watching = 1'b1;
+    u_stream.gap_percent = 0;
+    u_sink.stall_percent = 0;
+    u_keys.gap_percent = 0;
+
+    // Slot 3 reloaded while its message waits: behind three frames every kind of message, behind the long
+    // one alone an OCB encryption and a COLM0 decryption
+    step = "keys";
+    late_case(0, 0);
+    if (u_stream.frame_count != LATE_FIRST + 4) begin
+      fail_now($sformatf("%s holds %0d frames, want %0d", late_files[0], u_stream.frame_count, LATE_FIRST + 4));
+    end
+    load_keys();
+    late_key = 0;
+    for (int ahead = LATE_QUEUE; ahead >= 1; ahead -= 2) begin
+      for (int message = LATE_FIRST; message < LATE_FIRST + 4; message += (ahead == 1) ? 3 : 1) begin
+        late_reload(message, ahead, failed);
+        count_case(failed, $sformatf("%0d ahead, frame %0d", ahead, message));
+      end
+    end
+    report_group("key reload behind a queue");
+
+    for (int complete = 0; complete < 2; complete++) begin
+      late_meeting(complete ? LATE_FIRST + 2 : LATE_FIRST, 1'(complete), failed);
+      count_case(failed, $sformatf("word %0d", complete ? 43 : 0));
+    end
+    report_group("key word with the header");
+
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int offset = lead ? 0 : -1; offset <= 2; offset++) begin
+        late_offset(LATE_FIRST + 1 + offset, offset, 1'(lead), failed);
+        count_case(failed, $sformatf("offset %0d, %0d ahead", offset, lead));
+      end
+    end
+    report_group("key word next to the header");
+    watching = 1'b0;
+
+    // Tag section held back, decryptions only
+    step = "tag held back";
+    load_case("late_sections");
+    load_keys();
+    frames = 0;
+    while (frames < u_stream.frame_count && header_decrypt(u_stream.header(frames))) begin
+      frames++;
+    end
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int f = 0; f < frames; f++) begin
+        header = u_stream.header(f);
+        if (int'(header[4]) == mode) begin
+          errors_before = total_errors();
+          late_message(f, u_stream.frame_last[f] - u_stream.frame_first[f] - 1, LATE_TAG_PAUSE, hung);
+          if (hung) begin
+            load_keys();
+          end
+          count_case(total_errors() > errors_before,
+                     $sformatf("ad %0d, message %0d, release %0d", header[23:8], header[55:24], header[6]));
+        end
+      end
+      report_group(mode ? "COLM0 tag after a pause" : "OCB tag after a pause");
+    end
+
+    // Nonce held back, after the header and between its two beats
+    for (int held = 1; held <= 2; held++) begin
+      step = (held == 1) ? "nonce held back" : "second nonce beat held back";
+      for (int pause = 90; pause <= 300; pause += (held == 1) ? 7 : 14) begin
+        for (int f = frames; f < u_stream.frame_count; f++) begin
+          errors_before = total_errors();
+          late_message(f, held, pause, hung);
+          if (hung) begin
+            load_keys();
+          end
+          count_case(total_errors() > errors_before, $sformatf("frame %0d, pause %0d", f, pause));
+        end
+      end
+      report_group((held == 1) ? "pause after the header" : "pause between the nonce beats");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test mode
   // ---------------------------------------------------------------------------
   localparam int SHIFT_DEPTH = 2048;
@@ -1969,29 +2449,27 @@ module coorg_aead_tb;
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
-  initial begin
-    $timeformat(-9, 1, " ns", 12);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "vectors";
-    end
-    void'($value$plusargs("seed=%d", seed));
-    seed_drivers(seed);
-    case (test_name)
-      "vectors":       watchdog_ns = 3.0e6;
-      "mixed":         watchdog_ns = 6.0e6;
-      "invalid":       watchdog_ns = 3.0e6;
-      "long":          watchdog_ns = 6.0e6;
-      "keys":          watchdog_ns = 4.0e6;
-      "reseed":        watchdog_ns = 4.0e6;
-      "bist":          watchdog_ns = 8.0e6;
-      "resets":        watchdog_ns = 6.0e6;
-      "workload_ocb":  watchdog_ns = 3.0e6;
-      "workload_colm": watchdog_ns = 3.0e6;
-      "scan":          watchdog_ns = 3.0e6;
-      "shift_power":   watchdog_ns = 1.0e6;
-      default:         fail_now($sformatf("unknown test '%s'", test_name));
+  function automatic real test_watchdog(input string name);
+    case (name)
+      "vectors":       return 3.0e6;
+      "mixed":         return 6.0e6;
+      "invalid":       return 3.0e6;
+      "long":          return 6.0e6;
+      "keys":          return 4.0e6;
+      "reseed":        return 4.0e6;
+      "bist":          return 8.0e6;
+      "resets":        return 6.0e6;
+      "workload_ocb":  return 3.0e6;
+      "workload_colm": return 3.0e6;
+      "scan":          return 3.0e6;
+      "shift_power":   return 1.0e6;
+      "late_beats":    return 6.0e6;
+      default:         return 0.0;
     endcase
-    case (test_name)
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "vectors":       test_vectors();
       "mixed":         test_mixed();
       "invalid":       test_plain("invalid");
@@ -2004,8 +2482,39 @@ module coorg_aead_tb;
       "workload_colm": test_workload("workload_colm", "colm");
       "scan":          test_scan();
       "shift_power":   test_shift_power();
-      default:         fail_now($sformatf("unknown test '%s'", test_name));
+      "late_beats":    test_late_beats();
+      default:         fail_now($sformatf("unknown test '%s'", name));
     endcase
+  endtask
+
+  // One run may name several tests, separated by commas, which follow each other from their own resets
+  string tests [$];
+
+  initial begin
+    int from;
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "vectors";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    seed_drivers(seed);
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (tests[t]) begin
+      if (test_watchdog(tests[t]) == 0.0) begin
+        fail_now($sformatf("unknown test '%s'", tests[t]));
+      end
+      watchdog_ns += test_watchdog(tests[t]);
+    end
+    foreach (tests[t]) begin
+      run_test(tests[t]);
+    end
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
