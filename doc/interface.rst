@@ -184,11 +184,13 @@ set on the final beat of the frame and on no other beat.
 ------------------
 
 The header's lengths define the frame. A frame whose tlast comes before its
-final beat is completed with zero beats. A frame whose final beat lacks tlast
-is followed by discarding beats up to and including the next beat with tlast.
-A beat whose tkeep differs from section 4.1 is taken as it is, since the
-lengths decide which bytes count. Header and nonce beats carry tkeep 0xFF. In
-each case the message is processed to its end and the status beat reports
+final beat is completed with zero beats. A message that is not processed
+(KEY_INVALID, TOO_LONG) takes one clk cycle per missing beat, and a processed
+message runs at its normal rate. A frame whose final beat lacks tlast is
+followed by discarding beats up to and including the next beat with tlast. A
+beat whose tkeep differs from section 4.1 is taken as it is, since the lengths
+decide which bytes count. Header and nonce beats carry tkeep 0xFF. In each
+case a processed message runs to its end and the status beat reports
 FRAMING. A verified decryption releases no plaintext. An encryption, and a
 decryption with release_before_verify set, have already streamed their
 output, which software discards on the FRAMING status.
@@ -254,7 +256,30 @@ With eight S-box lanes, a long OCB message is processed at one block every 20
 clk cycles and a long COLM0 message at one block every 40 cycles, provided
 that input is offered and output is accepted without stalls. The entry masking
 accepts at most one input beat every four cycles in steady state, which is
-above both rates. Each message adds a start-up time of about 200 cycles.
+above both rates.
+
+One message is processed at a time, and each adds a start-up time. The
+start-up is counted from the cycle in which the header beat is taken to the
+cycle in which the status beat is taken, less the message blocks times the
+rate (msg_len divided by 16 and rounded up), with the frame sent without gaps
+and the output accepted at once. The table lists it for messages without
+associated data and up to 1,000 bytes, and the period at which queued
+one-block messages follow each other.
+
+========================================== ================= =================
+Message                                    Start-up (cycles) One-block period
+========================================== ================= =================
+OCB encryption                             201 to 223        224
+OCB decryption, release_before_verify 1    238 to 313        331
+OCB decryption, release_before_verify 0    232 to 557        331
+COLM0 encryption                           267 to 331        328
+COLM0 decryption, release_before_verify 1  467 to 530        530
+COLM0 decryption, release_before_verify 0  471 to 727        530
+========================================== ================= =================
+
+Each block of associated data adds about 20 cycles. A decryption with
+release_before_verify 0 sends its plaintext after the tag check at one beat
+every two cycles, so its start-up grows by about 4 cycles per message block.
 
 5. Key slots
 ============
@@ -265,8 +290,10 @@ shares. Word w of round r (key_index = 4r + w) holds round-key bytes 4w to
 
 The words of one slot are written in index order 0 to 43. Index 0 starts a
 load and marks the slot invalid. Index 43, written after 0 to 42 in order,
-marks the slot valid. A word out of order ends the load, and the slot stays
-invalid until a new load starts at index 0.
+marks the slot valid. One load runs at a time. A word that does not continue
+it (another slot, or an index out of order) ends it, and its slot stays
+invalid until a new load starts at index 0. A word with an index other than 0
+for a slot with no load in progress is ignored.
 
 The key port follows the AXI4-Stream handshake rules: key_slot, key_index
 and both data words stay stable while key_valid is high until key_ready is
@@ -276,23 +303,30 @@ word every three cycles.
 
 key_ready is a single-cycle pulse for each word taken. It stays low while the
 core is in reset or in test mode, while memory BIST runs or is being started,
-while the key slot presented on key_slot is used by a message that has been
-accepted and has not yet ended, and while a word waits for a cycle without an
-engine key read. A load of another slot proceeds while messages run.
+while the key slot presented on key_slot is used by a message, and while a
+word waits for a cycle without an engine key read. A message uses its slot
+from the cycle in which its header beat is taken on s_axis until its status
+beat is queued for output, a few cycles before that beat is offered on
+m_axis. A load of another slot proceeds while messages run.
 
-A header naming a slot and a word for that slot can meet in one cycle. The
-word is then taken, the slot becomes invalid, the rest of the load waits until
-the message has ended, and the message ends with KEY_INVALID.
+A header naming a slot and a word for that slot can be taken in the same
+cycle. The word then acts on the slot before the message checks it, and the
+rest of the load waits until the message has ended. A word that starts a load
+or belongs to one in progress leaves the slot invalid, and the message ends
+with KEY_INVALID, unless the word is index 43, which completes the load, so
+that the message is processed with the new key.
 
 6. Entropy
 ==========
 
 The keystream generator takes 32-bit words from the TRNG port whenever one of
-its four generators is being reseeded, exactly five words for each reseed. After a core reset, no generator is
-seeded, s_axis_tready stays low and no message starts until three generators
-have each taken five words and warmed up for 18 cycles. A reseed is requested
-through the RESEED register or by the automatic interval, and replaces one
-generator at a time without stalling message processing.
+its four generators is being reseeded, exactly five words for each reseed.
+After a core reset, no generator is seeded, s_axis_tready stays low and no
+message starts until three generators have each taken five words and warmed up
+for 18 cycles. Exactly 15 words are taken for this, and the fourth generator
+is seeded by the first reseed. A reseed is requested through the RESEED
+register or by the automatic interval, and replaces one generator at a time
+without stalling message processing.
 
 7. Registers
 ============
@@ -300,10 +334,12 @@ generator at a time without stalling message processing.
 7.1 Register map
 ----------------
 
-All registers are 32 bits wide. The registers are listed in the table. RO
-fields ignore writes, WO fields read as zero, and RW1C bits are cleared by
-writing 1. Accesses to addresses not listed, and accesses that are not whole
-32-bit words (wstrb other than 0xF on a write), answer SLVERR.
+All registers are 32 bits wide, and address bits [1:0] are ignored. The
+registers are listed in the table. Accesses to addresses not listed, and
+accesses that are not whole 32-bit words (wstrb other than 0xF on a write),
+answer SLVERR. Other writes to read-only registers answer OKAY and change
+nothing. Bits not listed read as zero and ignore writes. WO fields read as
+zero, and RW1C bits are cleared by writing 1.
 
 ======= ============= ====== ===========================================================
 Offset  Name          Access Fields
@@ -314,15 +350,17 @@ Offset  Name          Access Fields
                              [2] error status; [3] BIST done
 0x08    STATUS        RO     [0] engine busy, [1] keystream ready, [2] BIST running,
                              [3] BIST done, [4] BIST passed, [5] core in reset
-0x0C    IRQ_STATUS    RW1C   [0] message done, [1] tag mismatch, [2] error status
-                             (KEY_INVALID, TOO_LONG or FRAMING), [3] BIST done
+0x0C    IRQ_STATUS    RW1C   [0] message done (every status beat, whatever its
+                             code), [1] tag mismatch (status TAG_MISMATCH), [2] error
+                             status (KEY_INVALID, TOO_LONG or FRAMING), [3] BIST done
 0x10    RESEED        RW     [0] WO: request a reseed; [31:16] RW: automatic interval
                              in units of 256 clk cycles, 0 = off
 0x14    BIST_CONTROL  WO     [0] start memory BIST
 0x18    BIST_RESULT   RO     [11:0] failing macros of the last BIST (bit order below)
 0x1C    KEY_VALID     RO     [15:0] valid key slots
-0x20    MESSAGES      RO     Messages completed since the core reset
-0x24    TAG_FAILURES  RO     Tag mismatches since the core reset
+0x20    MESSAGES      RO     Messages ended with a status beat, whatever its code,
+                             since the core reset
+0x24    TAG_FAILURES  RO     Messages reported TAG_MISMATCH since the core reset
 ======= ============= ====== ===========================================================
 
 BIST_RESULT bit order: 0 u_rk_a0, 1 u_rk_a1, 2 u_rk_b0, 3 u_rk_b1, 4 u_ibuf_a,
@@ -351,19 +389,25 @@ independently; a read and a write offered together need not be taken in the
 same cycle. If both address the
 same register in the same lite_clk cycle, the read returns the value before
 the write. An access to a core-owned register while the core is in reset
-answers SLVERR, and a write to one has no effect.
+answers SLVERR, and a write to one has no effect. A RESEED write with bit 0
+set answers SLVERR while the core is in reset and changes nothing, and one
+with bit 0 clear writes the interval.
 
 A write of 1 to BIST_CONTROL asks the core to start memory BIST. The core
 first holds s_axis_tready and key_ready low, from at most 8 clk cycles after
-the write address handshake, then starts the BIST if no frame
-is being received, no message is queued or being processed and no output is
-pending. The write response is OKAY if the BIST started and SLVERR if it was
-refused, in which case the ports are released again. While the BIST runs,
-s_axis_tready and key_ready stay low and m_axis_tvalid is low.
+the later of the write address and write data handshakes, then starts the
+BIST if no frame is being received, no message is queued or being processed
+and no output is pending. The write response is OKAY if the BIST started and
+SLVERR if it was refused, in which case the ports are released again. While
+the BIST runs, s_axis_tready and key_ready stay low and m_axis_tvalid is low.
+A BIST start while a BIST runs is refused with SLVERR, and the running BIST
+goes on.
 
-A reseed request while one is already pending, that is requested but not
-yet started, is merged with it. A request made while a reseed is in progress
-is kept and starts the next reseed.
+A requested reseed starts as soon as no other is in progress, whether or not
+a TRNG word has been taken. A request made while a reseed is in progress is
+kept and starts the next reseed, and further requests before that start are
+merged with it. Requests made while the keystream is seeded after a core reset
+merge into one reseed after the seeding.
 
 8. Memory BIST
 ==============
@@ -427,9 +471,9 @@ reset when each has been held for its minimum length.
 =============
 
 Test mode is entered by raising scan_mode with all clocks stopped. Raising
-scan_mode clears every core flip-flop, which includes every flip-flop that
-can hold a share, and the clear cannot be bypassed. Then one pulse of scan_clk
-with scan_en low ends the clear. From then on scan_en selects shift.
+scan_mode clears every core and register-file flip-flop, which includes every
+flip-flop that can hold a share, and the clear cannot be bypassed. Then one
+pulse of scan_clk with scan_en low ends the clear. From then on scan_en selects shift.
 
 The tester stops the clocks while scan_en changes, with clk and lite_clk high
 when scan_en rises and low when it falls, and scan_clk low for at least 10 ns
