@@ -13,6 +13,11 @@ if {$sdc_mode in {func capture}} {
 
     set_clock_uncertainty -setup 0.219 [get_clocks clk]
     set_clock_uncertainty -setup 0.438 [get_clocks lite_clk]
+
+    # Transfers between the two are direct, and a chip that divides clk with a flip-flop delivers lite_clk one
+    # clock-to-output delay late (up to 0.45 ns at the slow corner), so their hold checks carry that skew either way
+    set_clock_uncertainty -hold 0.5 -from [get_clocks clk] -to [get_clocks lite_clk]
+    set_clock_uncertainty -hold 0.5 -from [get_clocks lite_clk] -to [get_clocks clk]
 }
 
 # ---------------------------------------------------------------------------

@@ -26,8 +26,11 @@ Clock      Period    Requirement at the block's pins
 ========== ========= ======================================================
 clk        7.3 ns    137 MHz core clock
 lite_clk   14.6 ns   clk divided by 2; every rising edge of lite_clk
-                     coincides with a rising edge of clk. The block times
-                     the transfers between the two domains as synchronous.
+                     coincides with a rising edge of clk, to within 0.45 ns
+                     either way. The block times the transfers between the
+                     two domains as synchronous, and their hold checks carry
+                     that skew, which covers a divider flip-flop's
+                     clock-to-output delay.
 scan_clk   20 ns     Test only. Held low in functional operation.
 ========== ========= ======================================================
 
