@@ -10,8 +10,9 @@ if [[ ! -s $log ]]; then
     echo "OVERFLOW FAIL: no global-route log at $log"
     exit 1
 fi
-# The table's Total row ends in "H / V / total" overflow; the last one printed is the final routing
-total=$(awk '/^Total[ \t]/ {line = $0} END {print line}' "$log")
+# The table's Total row holds the usage percentage and ends in "H / V / total" overflow; the last one printed is
+# the final routing. Other lines start with "Total" too (cell counts of the repairs), so the row is matched whole.
+total=$(awk '/^Total[ \t]+[0-9]+[ \t]+[0-9]+[ \t]+[0-9.]+%[ \t]+[0-9]+ \/ +[0-9]+ \/ +[0-9]+[ \t]*$/ {line = $0} END {print line}' "$log")
 if [[ -z $total ]]; then
     echo "OVERFLOW FAIL: no usage table in $log"
     exit 1

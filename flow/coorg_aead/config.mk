@@ -108,8 +108,9 @@ export SKIP_REPORT_METRICS = 1
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
-# Global routing finishes with its overflow reported rather than stopping, so that the run is judged there
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global routing finishes with its overflow reported rather than stopping, so that the run is judged there. Run
+# 024's route still had one gcell of Metal5 over after 30 extra iterations, with the count falling at each step.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Decap cells break Metal1 spacing (M1.b) beside some cells, so only plain fill goes into the rows
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
