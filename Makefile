@@ -206,6 +206,20 @@ early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb
 
 # ---------------------------------------------------------------------------
+# Test timing
+# ---------------------------------------------------------------------------
+# Scan port windows, scan_en waits and the clk to lite_clk skew at the slow and fast corners, from the final layout
+# with the parasitics of the views; then the shift simulation with each corner's delays, driven and strobed at the
+# reported times
+TEST_TIMING := $(BUILD)/reports/test_timing
+
+.PHONY: test-timing
+test-timing:
+	scripts/test_timing --out $(TEST_TIMING) $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+	scripts/scan_shift_sim --corner slow --timing $(TEST_TIMING) $(RESULTS)/6_final.odb
+	scripts/scan_shift_sim --corner fast --timing $(TEST_TIMING) $(RESULTS)/6_final.odb
+
+# ---------------------------------------------------------------------------
 # Model, vectors and project checks
 # ---------------------------------------------------------------------------
 .PHONY: cases test-model xcheck structure
@@ -332,6 +346,7 @@ signoff:
 	$(MAKE) finish
 	status=0; \
 	$(MAKE) views || status=1; \
+	$(MAKE) test-timing || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) structure || status=1; \

@@ -131,27 +131,87 @@ module scan_shift_tb;
   // sample_flops() reads D and Q of every chain flop into data_now and state_now
   `include "scan_probes.svh"
 
-  // Groups 0 and 1 sample scan_in on the rising scan_clk edge, groups 2 and 3
-  // on the falling one, so scan_in changes only while scan_clk is low and
-  // every group's scan_out is read before that group's next edge.
-  task automatic shift_cycle(input int cycle);
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      shifted_in[chain][cycle] = $urandom;
-      scan_in[chain] = shifted_in[chain][cycle];
+  // Drive, strobe and scan_en times, and with a corner the SDF annotation,
+  // written by the simulation script
+  `include "scan_timing.svh"
+
+  // Each group drives scan_in at its own time from the scan_clk rise of the
+  // cycle whose edge samples the bit, and strobes scan_out at its own time from
+  // the rise of the cycle whose edge launched it. Bits are drawn before the
+  // cycles start, chain by chain, so that the seed gives the same pattern
+  // whatever the times.
+  task automatic drive_group(input int group, input int first, input int count, input realtime start);
+    for (int cycle = first; cycle < first + count; cycle++) begin
+      #(start + SCAN_PERIOD * (cycle - first) + drive_time(group) - $realtime);
+      for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
+        scan_in[chain] = shifted_in[chain][cycle];
+      end
     end
-    #4.0;
-    for (int chain = 0; chain < CHAINS / 2; chain++) begin
-      shifted_out[chain][cycle] = scan_out[chain];
+  endtask
+
+  task automatic strobe_group(input int group, input int first, input int count, input realtime start);
+    for (int cycle = first; cycle < first + count; cycle++) begin
+      #(start + SCAN_PERIOD * (cycle - first - 1) + strobe_time(group) - $realtime);
+      for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
+        shifted_out[chain][cycle] = scan_out[chain];
+      end
     end
-    #1.0;
-    scan_clk = 1'b1;
-    #4.0;
-    for (int chain = CHAINS / 2; chain < CHAINS; chain++) begin
-      shifted_out[chain][cycle] = scan_out[chain];
+  endtask
+
+  task automatic clock_cycles(input int count, input realtime start);
+    for (int cycle = 0; cycle < count; cycle++) begin
+      #(start + SCAN_PERIOD * cycle - $realtime);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b0;
     end
-    #6.0;
-    scan_clk = 1'b0;
-    #5.0;
+  endtask
+
+  // Time from the start of a shift to its first scan_clk rise, by which every
+  // group's first drive and strobe is due
+  function automatic realtime shift_lead();
+    realtime lead;
+    lead = 0.0;
+    for (int group = 0; group < 4; group++) begin
+      lead = -drive_time(group) > lead ? -drive_time(group) : lead;
+      lead = SCAN_PERIOD - strobe_time(group) > lead ? SCAN_PERIOD - strobe_time(group) : lead;
+    end
+    return lead;
+  endfunction
+
+  // scan_clk stays low for 5 ns after the last fall, or until the last strobe
+  task automatic shift(input int first, input int count);
+    realtime start;
+    realtime tail;
+    tail = SCAN_PERIOD / 2 + 5.0;
+    for (int group = 0; group < 4; group++) begin
+      tail = strobe_time(group) - SCAN_PERIOD > tail ? strobe_time(group) - SCAN_PERIOD : tail;
+    end
+    for (int cycle = first; cycle < first + count; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        shifted_in[chain][cycle] = $urandom;
+      end
+    end
+    start = $realtime + shift_lead();
+    fork
+      clock_cycles(count, start);
+      drive_group(0, first, count, start);
+      drive_group(1, first, count, start);
+      drive_group(2, first, count, start);
+      drive_group(3, first, count, start);
+      strobe_group(0, first, count, start);
+      strobe_group(1, first, count, start);
+      strobe_group(2, first, count, start);
+      strobe_group(3, first, count, start);
+    join
+    #(start + SCAN_PERIOD * (count - 1) + tail - $realtime);
+  endtask
+
+  // From the rise of scan_en to the start of a shift
+  task automatic wait_for_shift();
+    if (ENABLE_TO_SHIFT > shift_lead()) begin
+      #(ENABLE_TO_SHIFT - shift_lead());
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -223,21 +283,21 @@ module scan_shift_tb;
     lite_clk = 1'b1;
     #10.0;
     scan_en = 1'b1;
-    #10.0;
+    wait_for_shift();
 
     // Flush; the last chain-length bits stay in as the load
     shifting = 1'b1;
-    for (int cycle = 0; cycle < FLUSH_CYCLES; cycle++) begin
-      shift_cycle(cycle);
-    end
+    shift(0, FLUSH_CYCLES);
     shifting = 1'b0;
 
     // Capture: scan_en falls with the clocks low, one clk and lite_clk edge, scan_en rises with them high
     clk = 1'b0;
     lite_clk = 1'b0;
-    #5.0;
+    if (last_fall + SHIFT_TO_ENABLE > $realtime) begin
+      #(last_fall + SHIFT_TO_ENABLE - $realtime);
+    end
     scan_en = 1'b0;
-    #5.0;
+    #(ENABLE_TO_CAPTURE);
     sample_flops();
     for (int chain = 0; chain < CHAINS; chain++) begin
       state_before[chain] = state_now[chain];
@@ -245,19 +305,17 @@ module scan_shift_tb;
     end
     clk = 1'b1;
     lite_clk = 1'b1;
-    #5.0;
+    #(CAPTURE_TO_ENABLE);
     sample_flops();
     for (int chain = 0; chain < CHAINS; chain++) begin
       state_after[chain] = state_now[chain];
     end
     scan_en = 1'b1;
-    #5.0;
+    wait_for_shift();
 
     // Unload
     shifting = 1'b1;
-    for (int cycle = FLUSH_CYCLES; cycle < CYCLES; cycle++) begin
-      shift_cycle(cycle);
-    end
+    shift(FLUSH_CYCLES, UNLOAD_CYCLES);
     shifting = 1'b0;
 
     // Leave test mode
@@ -325,12 +383,8 @@ module scan_shift_tb;
       verdict = {verdict, $sformatf(" unload %0s", errors ? "FAIL" : "PASS")};
       failures += errors;
 
-      // Phase: groups 1 and 3 shift behind the delay line, 1 to 8 ns after their scan_clk edge
-      if (chain % 8 < 4) begin
-        phase_ok = latest[chain] < 1.0;
-      end else begin
-        phase_ok = earliest[chain] >= 1.0 && latest[chain] <= 8.0;
-      end
+      // Phase: scan_out changes inside its group's window after the group's scan_clk edge
+      phase_ok = earliest[chain] >= phase_earliest(chain / 4) && latest[chain] <= phase_latest(chain / 4);
       verdict = {verdict, $sformatf(" phase %0s (%.2f to %.2f ns after the %0s edge)", phase_ok ? "PASS" : "FAIL",
                                      earliest[chain], latest[chain], chain < 8 ? "rising" : "falling")};
       failures += !phase_ok;
