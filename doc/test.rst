@@ -12,9 +12,9 @@ coorg_aead scan and BIST description
 1.1 Structure
 -------------
 
-Every flip-flop of the block is a mux-scan flip-flop (sg13g2_sdfrbpq_1), except
-the test-entry register of the test controller. The flip-flops form 16 chains
-between scan_in[c] and scan_out[c]. Chain c belongs to shift group c/4. Each
+Every flip-flop of the block is a mux-scan flip-flop (sg13g2_sdfrbpq_1). All
+but the test-entry register of the test controller, whose scan input is its
+own output, form 16 chains between scan_in[c] and scan_out[c]. Chain c belongs to shift group c/4. Each
 group holds a quarter of the flip-flops, and each chain holds flip-flops of
 one share domain or of the control logic only. The chain lengths and their
 first and last flip-flops are written by the stitch script into the chain
@@ -41,8 +41,34 @@ Group  Clock in shift                   Rising edge in the 20 ns period
 ====== ================================ ====================================
 
 scan_in[c] is sampled by the first flip-flop of chain c on its group's edge,
-and scan_out[c] changes after its group's edge. The tester strobes scan_out
-before the next rising edge of scan_clk.
+and scan_out[c] changes after its group's edge. Each group's flip-flops are
+clocked through the group's tree, so the edges reach them 5.6 to 20.4 ns
+after the rising edge of scan_clk at the slow corner and 2.2 to 14.3 ns after
+it at the fast corner. The scan_out of groups 2 and 3 therefore changes after
+the next rising edge of scan_clk, later on a slow part than on a fast one.
+
+The windows at the pins are listed in the table, in ns from the rising edge
+of scan_clk. scan_in[c] may change only inside its window, counted from the
+rising edge of the cycle in which the new bit is sampled (a negative time
+lies in the cycle before). scan_out[c] is valid inside its window, counted
+from the rising edge of the cycle that launches the bit. The last two
+columns give one drive and one strobe time that suit both corners.
+
+===== ============== ============== ============== ============== ======= ========
+Group scan_in change                scan_out valid                Tester times
+----- ----------------------------- ----------------------------- ----------------
+\      slow           fast           slow           fast           drive   strobe
+===== ============== ============== ============== ============== ======= ========
+0     -13.9 to 4.3   -17.5 to 1.4   9.5 to 26.8    3.8 to 22.6    -6.2    16.1
+1     -9.7 to 8.1    -15.7 to 3.0   12.5 to 30.5   5.0 to 24.3    -3.4    18.4
+2     -3.8 to 14.2   -7.5 to 11.3   17.9 to 36.7   13.1 to 32.5   3.7     25.2
+3     0.4 to 18.1    -5.8 to 12.9   22.5 to 40.2   15.0 to 34.0   6.6     28.3
+===== ============== ============== ============== ============== ======= ========
+
+The windows come from static timing of the final layout in shift mode, with
+the derates and clock uncertainty of the shift constraints (make
+test-timing), and the shift simulation of every chain with the layout's
+delays at each corner drives and strobes the pins at the tester times.
 
 1.3 Protocol
 ------------
@@ -54,18 +80,26 @@ A test session runs the steps below.
    which removes every share, and every macro is disabled.
 2. Give one pulse of scan_clk with scan_en low. This ends the clear.
 3. Hold scan_clk low for at least 10 ns, then raise scan_en with clk and
-   lite_clk high.
+   lite_clk high. Wait at least 7.0 ns before the first rising edge of
+   scan_clk.
 4. Shift the load pattern on scan_clk.
-5. Hold scan_clk low for at least 10 ns, stop clk and lite_clk low, lower
-   scan_en, and give the capture pulses on clk (and lite_clk for the
-   register file). The macros stay disabled and their output registers do not
-   capture.
-6. Leave clk and lite_clk high, raise scan_en and shift the response out while
-   the next pattern shifts in.
+5. Hold scan_clk low for at least 10 ns after its last falling edge, stop clk
+   and lite_clk low, lower scan_en, wait at least 8.3 ns, and give the
+   capture pulses on clk (and lite_clk for the register file). The macros
+   stay disabled and their output registers do not capture.
+6. Leave clk and lite_clk high, raise scan_en at least 1.9 ns after the last
+   capture edge, wait at least 7.0 ns, and shift the response out while the
+   next pattern shifts in.
 7. To leave test mode, hold scan_en low and both resets low for at least 3
    lite_clk cycles with the clocks running, stop the clocks low, lower
    scan_mode and hold the resets for their minimum lengths. Every key slot is
    then invalid.
+
+The waits cover the delay from the scan_en pin to the scan enable of every
+flip-flop and clock gate (3.0 to 9.1 ns at the slow corner) and to the
+selects of the test clock multiplexers (4.7 to 7.8 ns), so that no enable
+or select changes within a clock pulse or within the hold time of an edge.
+They are the longer of the two corners' figures, which the slow corner sets.
 
 2. Memory BIST
 ==============
