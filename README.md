@@ -7,90 +7,82 @@ first-order domain-oriented masking, with eight masked tower-field S-box
 lanes, four blocks in flight, a Trivium keystream reseeded from the chip's
 TRNG, full scan in four staggered shift groups and memory BIST.
 
-![Routed layout, run 020](doc/layout.png)
+![Routed layout, run 024a](doc/layout.png)
 
-The picture shows the GDS of run 020 (the closing round as committed): the
-two SRAM columns with their Metal5 grids, band D of round datapath cells
-between the round-key rows, the share bands above and below, and the three
-channels.
+The picture shows the GDS of run 024a (the repaired RTL, taken to GDS from
+its route stage): the two SRAM columns with their Metal5 grids, band D of
+round datapath cells between the round-key rows, the share bands above and
+below, and the three channels.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (section 9.2 of the
-specification). The release database (runs 011 to 013) went through ECO
-rounds on the routed database: the first round (run 014), the driver round
-(run 016) and the closing round (runs 017 to 023, make eco-close), all in
-the make signoff chain. A trial antenna and hold round (make eco-antenna,
-run 020) is not in the chain: its route did not converge.
+The block is not signed off. After the RTL freeze (section 9.2 of the
+specification) the RTL took three repairs (commit 87c8b9b): a header taken
+on s_axis marks its key slot in use at once, so a key load can no longer
+change the key of a queued message; an OCB decryption compares its tag only
+after the received tag has been read; and OCB associated-data calls wait
+for the Ktop step, whose stretch loops a following result could cut short
+(a late nonce hung the block). The bench's test=late_beats fails on the RTL
+before them and passes after.
 
-The last whole run of the sign-off command is run 020's, at commit 474ffc7
-with --record (runs/020_antenna_round.rst; runs/signoff.csv): SIGNOFF
-OPEN. It passes lock, design, size, structure, placement, bench,
-crossings, coverage, equiv, grid, parasitics, corners, macros, lvs, power
-(118.6 mW), ir, routing, exceptions, sdc, constrained, gatesim, rtl, drc
-(main and extra rules, 5,550 s) and goals (24 checks).
-Open: slack (setup -1.186 ns, 62 endpoints; hold -0.722 ns at func slow;
-shift hold -1.412 ns), clocks (slew 663 ps at 8 register clock pins),
-electrical (26 slew and 16 capacitance misses at slow), antenna (35 nets)
-and mutants (25 of 30, bar 85%).
+The repaired RTL is being laid out again from synthesis with the make
+signoff chain (run 024, flow inputs of commit bd3e42b;
+runs/024_repaired_rtl.rst). Synthesis, floorplan, placement, clock tree and
+routing are done; the ECO rounds (make eco, eco-drive and eco-close, with
+two more full routes) had not finished at this commit, so run 024 has no final GDS and
+no sign-off yet. Run 024a took run 024's route-stage database to GDS in a
+clone and ran the sign-off command's slack, clocks, electrical, antenna and
+routing checks without --record, the project's checks and make
+test-timing. Its timing is that of a layout before any repair on extracted
+wiring (setup -6.355 ns, as run 013's release), so it shows where the ECO
+rounds start, not what they reach.
 
-Runs 021 to 023 changed the closing round's last two sessions and were
-judged by the sign-off command's subset (slack, clocks, electrical,
-antenna, routing) without --record, so none of them is signed off. Run 023
-(runs/023_shift_margin.rst, commit 6509045) is the closing round as the
-make signoff chain now runs it, but for one later change that has not been
-run (commit b28fcac: delay cells at the pin that they delay). Against run
-020 it closes functional hold at slow and typical (-0.043 ns at fast on 7
-key store words into an SRAM) and capture hold, takes shift hold to
--0.308 ns (9 chain links at slow, 37 at fast) and the electrical misses to
-13 slew and 9 capacitance at slow; setup is -1.307 ns (115 endpoints, TNS
--29.1 ns), clock slew 563 ps at 8 register clock pins, and 58 nets break the antenna rule. The
-project's checks on its GDS pass (hold buffers 4.08%, utilization 66.9%).
-Runs 021 and 022 (runs/021_route_changes.rst, runs/022_scaled_estimates.rst)
-found the causes: the repair session had timed most nets by their old
-wiring while routing them afresh, a clock-side twin hung on a clock gate
-set run 020's hold misses, and shift-mode delay cells at a wide margin
-(1,901 cells) spread the channels between the SRAM rows.
+The last recorded sign-off, run 020's at commit 474ffc7 (SIGNOFF OPEN, 24
+checks pass), and runs 021 to 023 are of the RTL before the repairs. The
+closing round as committed was judged on them: against run 020, run 023
+closed functional hold at slow and typical and capture hold, and left setup
+-1.307 ns (115 endpoints), shift hold -0.308 ns, 13 slew and 9 capacitance
+misses, clock slew 563 ps at 8 pins and 58 antenna nets
+(runs/023_shift_margin.rst). The causes that stay open: the final route
+makes some long nets longer than the repair session's estimate (setup,
+electrical); the shift-mode estimate misses by about 0.3 ns at the offset
+unit's chain links; the closing round repairs antennas on global routes,
+since the router refuses wires of a database written after
+extract_parasitics (DRT-1010); and the last clock pins over the slew limit
+sit on leaf nets round the congestion of the centre channel.
 
-Causes that stay open: the final route still makes some long nets longer
-than the repair session's estimate (setup, electrical); the shift-mode
-estimate misses by about 0.3 ns at the offset unit's chain links; the
-antenna repair runs on global routes, since a repair on the detailed wires
-needs a route of the changed nets alone, and the router refuses wires of
-a database that was extracted before it was written (DRT-1010: the
-extraction re-encodes the router's wires and drops its patch shapes, found
-by a probe of run 020's databases); the last clock pins over the slew
-limit sit on leaf nets round the congestion of the centre channel. The
-figures below are run 020's recorded ones unless the source names another
-run.
+The table gives run 024a's figures where it measured them, and run 020's
+(RTL before the repairs) where it did not; the source column says which.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -1.186 ns (62 endpoints, TNS -16.9 ns; nets round the SRAM stacks); hold -0.722 ns at slow, -0.122 ns at fast (BIST compare registers of u_ibuf_a); open | run 020, sign-off slack |
-| Capture and shift | setup and hold met at slow and fast | capture setup -1.186 ns at slow, capture hold -0.0015 ns (1 endpoint); shift hold -1.412 ns at slow on chain links into u_ibuf_a (skew of moved tree buffers); open | run 020, sign-off slack |
-| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 26 slew and 16 capacitance misses at slow; port buffers pass; open | run 020, sign-off electrical |
+| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -6.355 ns (1,000 endpoints, TNS -707 ns; route stage before the ECO rounds); hold -0.135 ns at slow, -0.159 ns at fast (149 endpoints); open | run 024a, sign-off slack |
+| Capture and shift | setup and hold met at slow and fast | capture setup -6.355 ns at slow, capture hold -0.159 ns at fast; shift setup passes, shift hold -0.594 ns at slow (120 chain links); open | run 024a, sign-off slack |
+| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 239 slew and 183 capacitance misses at slow, fanout 16 at two clock root buffers; open | run 024a, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 663 ps at typical at 8 register clock pins (85 in run 017); open | run 020, sign-off clocks |
-| Crossings | every crossing listed with its scheme | pass | run 020, sign-off crossings |
-| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 020 |
-| Routing | no overflow, no violation, no open or short, antenna rules | 0 overflow, 0 violations, sign-off routing pass; antenna: 35 nets over the ratio, open | run 020 |
-| DRC | the kit's deck, main and extra rules | pass | run 020, sign-off drc |
-| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 020, sign-off lvs |
-| Equivalence | final netlist equal to the synthesized one | pass | run 020, sign-off equiv |
-| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 020, make check-layout |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 663 ps at typical at 8 register clock pins (85 in run 017); open | run 020 (RTL before the repairs), sign-off clocks |
+| Crossings | every crossing listed with its scheme | pass | run 020 (RTL before the repairs), sign-off crossings |
+| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 020 (RTL before the repairs) |
+| Routing | no overflow, no violation, no open or short, antenna rules | global route one gcell over (cleared by detailed routing; check now fails on it), 0 violations, sign-off routing pass; antenna: no net over the ratio | run 024, run 024a |
+| DRC | the kit's deck, main and extra rules | pass | run 020 (RTL before the repairs), sign-off drc |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 020 (RTL before the repairs), sign-off lvs |
+| Equivalence | final netlist equal to the synthesized one | pass | run 020 (RTL before the repairs), sign-off equiv |
+| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 020 (RTL before the repairs), make check-layout |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
 | COLM0 rate, 8 lanes | 40 cycles per block | 40.000 | bench test=workload_colm |
-| Cells | about 31,000, at most 62,000 | 55,055 synthesized; sign-off size pass | run 001 |
-| Utilization | 56% | 55.9% outline, 66.7% final with tree, repairs and taps | run 020, make check-layout |
-| Scan groups and chains | four quarters, 16 chains within 5% | 2,280 per group, 16 chains of 570 | run 020, make check-layout |
-| Scan shift simulation | every chain of the final netlist | 16 of 16 | run 020, scripts/scan_shift_sim |
-| Scan enable structure | every SCE pin on scan_en_q | pass (9,286 pins, one SRAM clock gate tied low by design) | run 020, make check-scan-enable |
-| Hold buffers | under 8% of cell area, func and shift together | 3.67% | run 020, make check-layout |
+| Cells | about 31,000, at most 62,000 | 56,071 synthesized; sign-off size pass (run 020) | run 024 |
+| Utilization | 56% | 55.9% outline, 64.2% final with tree, repairs and taps | run 024a, make check-layout |
+| Scan groups and chains | four quarters, 16 chains within 5% | 2,281, 2,281, 2,281 and 2,280 per group, 16 chains of 570 to 571 | run 024a, make check-layout |
+| Scan shift simulation | every chain of the final netlist | 16 of 16 without delays; with the layout's delays at slow and fast, 12 of 16 (chains 1, 9, 14 and 15 fail, which hold the worst shift hold misses of the route stage); open | run 024a, scripts/scan_shift_sim |
+| Scan tester times | scan_in and scan_out windows per group, waits round scan_en | windows and waits at slow and fast in the scan description 1.2 and 1.3 | run 024a, make test-timing |
+| clk to lite_clk skew | lite_clk within 0.45 ns of clk either way (integration notes 2) | hold uncertainty of 0.5 ns on the transfers; allowed skew at fast 0.543 ns late, 0.548 ns early; at slow a clk to lite_clk setup miss of -0.818 ns, not yet repaired | run 024a, make test-timing |
+| Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 024a, make check-scan-enable |
+| Hold buffers | under 8% of cell area, func and shift together | 1.42% | run 024a, make check-layout |
 | Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.70% at 118.6 mW (run 020); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off ir |
-| Bench on RTL | 12 runs pass | 12 of 12 | sign-off bench |
-| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 020, sign-off gatesim |
-| Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 020, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes); 17 of 20 control; open | run 020, sign-off mutants |
+| Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | sign-off bench at commit 87c8b9b |
+| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 020 (RTL before the repairs), sign-off gatesim |
+| Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 020 (RTL before the repairs), sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes); 17 of 20 control; open | run 020 (RTL before the repairs), sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 7.004 ns slow, 2.767 ns fast | `make views`, run 014 |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
@@ -119,8 +111,9 @@ depart from the plan:
   tester do; case analysis on the consensus gates' pins stopped OpenSTA's
   power analysis with a crash (runs 014, 015).
 - Timing closure runs as ECO rounds on the routed database (make eco,
-  eco-drive and eco-close), since a run from placement to GDS takes about
-  five hours. The closing round routes every signal net twice:
+  eco-drive and eco-close), since the stages up to the first detailed route
+  take about three and a half hours (run 024: clock tree 30 minutes, route
+  stage 2 hours 47 minutes), and each full route about another hour. The closing round routes every signal net twice:
   a fresh global and detailed route, then, after the port register change,
   the tree buffers moved across the SRAMs and the drive, setup and hold
   repairs on the extraction and a fresh global route, a full detailed route
@@ -154,11 +147,12 @@ depart from the plan:
     make unit           # unit benches (test_control_tb in Icarus with kit cell delays at three corners)
     make synth floorplan place check-floorplan
     make cts route eco eco-drive eco-close finish   # ECO rounds on the routed database (runs 014 to 020)
-    make eco-antenna    # trial antenna and hold round on 5_route, not in the chain (run 020)
-    make eco-clock      # trial clock round, not in the chain (run 016)
+    make eco-antenna    # trial antenna and hold round on 5_route, outside the chain and CI (run 020, at commit 788fea1)
+    make eco-clock      # trial clock round, outside the chain and CI (run 016, at commit c903fca)
     make check-scan-enable     # every SCE pin on scan_en_q, and scan_en_q the AND of its three inputs
     make check-layout   # hold buffers, utilization, scan groups, gating, taps, clock slew, GDS layers
     make views          # GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode
+    make test-timing    # scan windows, scan_en waits and lite_clk skew at slow and fast; shift simulation with layout delays
     make ci             # what continuous integration runs
     make signoff        # every stage from a clean checkout, the checks and the sign-off command
     signoff run signoff/coorg_aead.toml --only lock,design,bench
