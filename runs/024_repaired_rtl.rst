@@ -117,7 +117,11 @@ chains at slow and at fast. Chains 1, 9, 14 and 15 lose bits in the flush
 and load, since the route stage leaves shift hold misses on them (sign-off
 report: chain 15 -0.594 ns at slow and -0.438 ns at fast, chain 1 -0.214
 and -0.218 ns, chain 9 -0.082 and -0.074 ns), so static timing and the
-simulation agree. The simulation without delays passes all 16.
+simulation agree. The simulation without delays passes all 16. With group
+3 strobed at 19.0 ns instead, before the next rising edge of scan_clk as
+the scan description used to say, chains 12 and 13 fail their flush and
+unload at slow as well (they pass at the reported 28.3 ns), so the check
+fails on that input.
 
 Findings
 ========
