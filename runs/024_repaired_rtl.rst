@@ -42,7 +42,8 @@ the overflow check passed it: it read the last line that began with
 "Total", which was the repairs' "Total Placement Failures: 0". The check now
 reads the usage table's Total row only, and fails on this log; the route
 stage gets up to 50 extra congestion iterations, which on run 024's tree
-database at 4 threads end without overflow after the 17th (commit 953976b).
+database end without overflow after the 17th, at 4 threads and at the
+flow's 8 (commit 953976b).
 Run 024's own databases come from the route with the one overflowed gcell,
 which detailed routing cleared.
 
@@ -66,6 +67,9 @@ slack       open    setup func and capture slow -6.355 ns (1,000 endpoints, TNS
 electrical  open    239 slew and 183 capacitance misses at slow, worst slew
                     6.73 ns, worst load 832 fF; fanout 16 at two clock root
                     buffers (u_use_gate and a Trivium state gate)
+clocks      open    clock slew 915 ps at typical at 222 register clock pins,
+                    the worst at u_offset_a/mask_in[45]; port skew passes; 27
+                    of 30 items pass
 antenna     pass    no net over the ratio (the item fails only because the
                     pending row lists antenna)
 routing     pass    0 violations, opens and shorts

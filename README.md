@@ -35,7 +35,10 @@ clone and ran the sign-off command's slack, clocks, electrical, antenna and
 routing checks without --record, the project's checks and make
 test-timing. Its timing is that of a layout before any repair on extracted
 wiring (setup -6.355 ns, as run 013's release), so it shows where the ECO
-rounds start, not what they reach.
+rounds start, not what they reach. The scan windows and scan_en waits of the
+scan description (sections 1.2 and 1.3) come from run 024a's clock tree and
+routes; the closing round moves and twins about a hundred tree buffers, so
+the figures are to be read again from the final layout.
 
 The last recorded sign-off, run 020's at commit 474ffc7 (SIGNOFF OPEN, 24
 checks pass), and runs 021 to 023 are of the RTL before the repairs. The
@@ -60,7 +63,7 @@ The table gives run 024a's figures where it measured them, and run 020's
 | Capture and shift | setup and hold met at slow and fast | capture setup -6.355 ns at slow, capture hold -0.159 ns at fast; shift setup passes, shift hold -0.594 ns at slow (120 chain links); open | run 024a, sign-off slack |
 | Electrical limits | Liberty and SDC limits, a buffer at each switching port | 239 slew and 183 capacitance misses at slow, fanout 16 at two clock root buffers; open | run 024a, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 663 ps at typical at 8 register clock pins (85 in run 017); open | run 020 (RTL before the repairs), sign-off clocks |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 915 ps at typical at 222 register clock pins (run 020: 663 ps at 8 after the closing round); open | run 024a, sign-off clocks |
 | Crossings | every crossing listed with its scheme | pass | run 020 (RTL before the repairs), sign-off crossings |
 | Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 020 (RTL before the repairs) |
 | Routing | no overflow, no violation, no open or short, antenna rules | global route one gcell over (cleared by detailed routing; check now fails on it), 0 violations, sign-off routing pass; antenna: no net over the ratio | run 024, run 024a |
