@@ -31,8 +31,8 @@ runs/024_repaired_rtl.rst). Synthesis, floorplan, placement, clock tree and
 routing are done; the ECO rounds (make eco, eco-drive and eco-close, with
 two more full routes) had not finished at this commit, so run 024 has no final GDS and
 no sign-off yet. Run 024a took run 024's route-stage database to GDS in a
-clone and ran the sign-off command's slack, clocks, electrical, antenna and
-routing checks without --record, the project's checks and make
+clone and ran the sign-off command's slack, clocks, electrical, antenna,
+routing and gatesim checks without --record, the project's checks and make
 test-timing. Its timing is that of a layout before any repair on extracted
 wiring (setup -6.355 ns, as run 013's release), so it shows where the ECO
 rounds start, not what they reach. The scan windows and scan_en waits of the
@@ -83,7 +83,7 @@ The table gives run 024a's figures where it measured them, and run 020's
 | Hold buffers | under 8% of cell area, func and shift together | 1.42% | run 024a, make check-layout |
 | Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.70% at 118.6 mW (run 020); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off ir |
 | Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | sign-off bench at commit 87c8b9b |
-| Bench on the netlists | every run passes | synthesized and final, every run from every start | run 020 (RTL before the repairs), sign-off gatesim |
+| Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 024a, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 020 (RTL before the repairs), sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes); 17 of 20 control; open | run 020 (RTL before the repairs), sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 7.004 ns slow, 2.767 ns fast | `make views`, run 014 |
