@@ -12,8 +12,10 @@ flow inputs of commit bd3e42b (the repaired RTL and 0.5 ns of hold
 uncertainty between clk and lite_clk, which the clock-tree stage's repair
 read). Run 024a took the route stage's database to GDS in a clone (make
 finish) and ran the project's checks, the test timing reports and a subset
-of the sign-off command (slack, clocks, electrical, antenna, routing and
-gatesim) without --record. The ECO rounds of run 024 (make eco, eco-drive and
+of the sign-off command without --record: slack, clocks, electrical,
+antenna, routing and gatesim, then size, placement, structure, grid,
+crossings, equiv, macros, lvs, exceptions, sdc and constrained. drc, power,
+ir, bench, mutants and coverage were not run on it. The ECO rounds of run 024 (make eco, eco-drive and
 eco-close) were still running when this record was written.
 
 Stages
@@ -75,6 +77,8 @@ antenna     pass    no net over the ratio (the item fails only because the
 routing     pass    0 violations, opens and shorts
 gatesim     pass    every bench run, test=late_beats among them, on the
                     synthesized and the final netlist (24 of 24 items)
+others      pass    size, placement, structure, grid, crossings, equiv,
+                    macros, lvs (1,092 s), exceptions, sdc and constrained
 =========== ======= ===============================================================
 
 The project's checks on run 024a's GDS pass: check-layout (hold buffers

@@ -29,11 +29,11 @@ The repaired RTL is being laid out again from synthesis with the make
 signoff chain (run 024, flow inputs of commit bd3e42b;
 runs/024_repaired_rtl.rst). Synthesis, floorplan, placement, clock tree and
 routing are done; the ECO rounds (make eco, eco-drive and eco-close, with
-two more full routes) had not finished at this commit, so run 024 has no final GDS and
-no sign-off yet. Run 024a took run 024's route-stage database to GDS in a
-clone and ran the sign-off command's slack, clocks, electrical, antenna,
-routing and gatesim checks without --record, the project's checks and make
-test-timing. Its timing is that of a layout before any repair on extracted
+two more full routes) had not finished at this commit, so run 024 has no
+final GDS and no sign-off yet. Run 024a took run 024's route-stage database
+to GDS in a clone and ran the sign-off command on it in parts without
+--record (every check but drc, power, ir, bench, mutants and coverage), the
+project's checks and the test timing reports. Its timing is that of a layout before any repair on extracted
 wiring (setup -6.355 ns, as run 013's release), so it shows where the ECO
 rounds start, not what they reach. The scan windows and scan_en waits of the
 scan description (sections 1.2 and 1.3) come from run 024a's clock tree and
@@ -64,16 +64,16 @@ The table gives run 024a's figures where it measured them, and run 020's
 | Electrical limits | Liberty and SDC limits, a buffer at each switching port | 239 slew and 183 capacitance misses at slow, fanout 16 at two clock root buffers; open | run 024a, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
 | Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 915 ps at typical at 222 register clock pins (run 020: 663 ps at 8 after the closing round); open | run 024a, sign-off clocks |
-| Crossings | every crossing listed with its scheme | pass | run 020 (RTL before the repairs), sign-off crossings |
-| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 020 (RTL before the repairs) |
+| Crossings | every crossing listed with its scheme | pass | run 024a, sign-off crossings |
+| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 024a |
 | Routing | no overflow, no violation, no open or short, antenna rules | global route one gcell over (cleared by detailed routing; check now fails on it), 0 violations, sign-off routing pass; antenna: no net over the ratio | run 024, run 024a |
 | DRC | the kit's deck, main and extra rules | pass | run 020 (RTL before the repairs), sign-off drc |
-| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 020 (RTL before the repairs), sign-off lvs |
-| Equivalence | final netlist equal to the synthesized one | pass | run 020 (RTL before the repairs), sign-off equiv |
-| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 020 (RTL before the repairs), make check-layout |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 024a, sign-off lvs |
+| Equivalence | final netlist equal to the synthesized one | pass | run 024a, sign-off equiv |
+| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 024a, sign-off grid and make check-layout |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
 | COLM0 rate, 8 lanes | 40 cycles per block | 40.000 | bench test=workload_colm |
-| Cells | about 31,000, at most 62,000 | 56,071 synthesized; sign-off size pass (run 020) | run 024 |
+| Cells | about 31,000, at most 62,000 | 56,071 synthesized; sign-off size pass | run 024, run 024a |
 | Utilization | 56% | 55.9% outline, 64.2% final with tree, repairs and taps | run 024a, make check-layout |
 | Scan groups and chains | four quarters, 16 chains within 5% | 2,281, 2,281, 2,281 and 2,280 per group, 16 chains of 570 to 571 | run 024a, make check-layout |
 | Scan shift simulation | every chain of the final netlist | 16 of 16 without delays; with the layout's delays at slow and fast, 12 of 16 (chains 1, 9, 14 and 15 fail, which hold the worst shift hold misses of the route stage); open | run 024a, scripts/scan_shift_sim |
