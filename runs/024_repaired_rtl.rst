@@ -15,7 +15,9 @@ finish) and ran the project's checks, the test timing reports and a subset
 of the sign-off command without --record: slack, clocks, electrical,
 antenna, routing and gatesim, then size, placement, structure, grid,
 crossings, equiv, macros, lvs, exceptions, sdc and constrained. drc, power,
-ir, bench, mutants and coverage were not run on it. The ECO rounds of run 024 (make eco, eco-drive and
+ir, bench, mutants and coverage were not run on it. The clone ran make finish
+at commit bd3e42b and the later sign-off parts at ac5e023, whose RTL, bench,
+constraints and flow scripts up to the route stage are those of bd3e42b. The ECO rounds of run 024 (make eco, eco-drive and
 eco-close) were still running when this record was written.
 
 Stages

@@ -86,7 +86,7 @@ The table gives run 024a's figures where it measured them, and run 020's
 | Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 024a, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 020 (RTL before the repairs), sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes); 17 of 20 control; open | run 020 (RTL before the repairs), sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 7.004 ns slow, 2.767 ns fast | `make views`, run 014 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 6.022 ns slow, 2.434 ns fast | `make views`, run 024a |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
 depart from the plan:
