@@ -14,11 +14,14 @@ read). Run 024a took the route stage's database to GDS in a clone (make
 finish) and ran the project's checks, the test timing reports and a subset
 of the sign-off command without --record: slack, clocks, electrical,
 antenna, routing and gatesim, then size, placement, structure, grid,
-crossings, equiv, macros, lvs, exceptions, sdc and constrained. drc, power,
-ir, bench, mutants and coverage were not run on it. The clone ran make finish
-at commit bd3e42b and the later sign-off parts at ac5e023, whose RTL, bench,
-constraints and flow scripts up to the route stage are those of bd3e42b. The ECO rounds of run 024 (make eco, eco-drive and
-eco-close) were still running when this record was written.
+crossings, equiv, macros, lvs, exceptions, sdc and constrained, then power
+and ir. drc, bench, mutants and coverage were not run on it (on the repaired
+RTL a run of lock, design, bench, mutants and coverage in the checkout
+passed all but mutants, which caught 25 of 30 as before). The clone ran make
+finish at commit bd3e42b and the later sign-off parts at ac5e023, whose RTL,
+bench, constraints and flow scripts up to the route stage are those of
+bd3e42b. The ECO rounds of run 024 (make eco, eco-drive and eco-close) were
+still running when this record was written.
 
 Stages
 ======
@@ -81,6 +84,8 @@ gatesim     pass    every bench run, test=late_beats among them, on the
                     synthesized and the final netlist (24 of 24 items)
 others      pass    size, placement, structure, grid, crossings, equiv,
                     macros, lvs (1,092 s), exceptions, sdc and constrained
+power, ir   pass    115.0 mW on the OCB workload at typical, static IR drop
+                    0.69% (8.3 mV)
 =========== ======= ===============================================================
 
 The project's checks on run 024a's GDS pass: check-layout (hold buffers

@@ -32,7 +32,7 @@ routing are done; the ECO rounds (make eco, eco-drive and eco-close, with
 two more full routes) had not finished at this commit, so run 024 has no
 final GDS and no sign-off yet. Run 024a took run 024's route-stage database
 to GDS in a clone and ran the sign-off command on it in parts without
---record (every check but drc, power, ir, bench, mutants and coverage), the
+--record (every check but drc, bench, mutants and coverage), the
 project's checks and the test timing reports. Its timing is that of a layout before any repair on extracted
 wiring (setup -6.355 ns, as run 013's release), so it shows where the ECO
 rounds start, not what they reach. The scan windows and scan_en waits of the
@@ -81,7 +81,7 @@ The table gives run 024a's figures where it measured them, and run 020's
 | clk to lite_clk skew | lite_clk within 0.45 ns of clk either way (integration notes 2) | hold uncertainty of 0.5 ns on the transfers; allowed skew at fast 0.543 ns late, 0.548 ns early; at slow a clk to lite_clk setup miss of -0.818 ns, not yet repaired | run 024a, make test-timing |
 | Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 024a, make check-scan-enable |
 | Hold buffers | under 8% of cell area, func and shift together | 1.42% | run 024a, make check-layout |
-| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.70% at 118.6 mW (run 020); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off ir |
+| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 115.0 mW (run 024a); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off power and ir |
 | Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | sign-off bench at commit 87c8b9b |
 | Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 024a, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 020 (RTL before the repairs), sign-off coverage |
