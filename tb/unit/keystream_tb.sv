@@ -257,6 +257,26 @@ module keystream_tb;
       errors++;
     end
 
+    // Core reset while the output holds a word
+    if ({rnd_spare, rnd_entry, rnd_sbox} === '0) begin
+      $error("output is zero before the core reset, which shows nothing");
+      errors++;
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    #1;
+    if ({rnd_spare, rnd_entry, rnd_sbox} !== '0 || rnd_ready) begin
+      $error("core reset: output %h, rnd_ready %b", {rnd_spare, rnd_entry, rnd_sbox}, rnd_ready);
+      errors++;
+    end
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(20);
+    if ({rnd_spare, rnd_entry, rnd_sbox} !== '0 || rnd_ready) begin
+      $error("after the core reset: output %h, rnd_ready %b", {rnd_spare, rnd_entry, rnd_sbox}, rnd_ready);
+      errors++;
+    end
+
     if (checked_words < 1000) begin
       $error("only %0d output words checked", checked_words);
       errors++;
