@@ -310,6 +310,31 @@ unit-test_control_tb:
 	done
 
 # ---------------------------------------------------------------------------
+# Start-up measurement
+# ---------------------------------------------------------------------------
+# The top-level bench under Verilator, built as the sign-off bench, runs test=startup on vectors from the
+# model: every msg_len 0 to 1,000 of each kind of message alone, queued one-block messages and a few with
+# AD, for each seed and at most four runs at a time. The start-up table of interface section 4.4 and the
+# slot release figure of section 5 come from it (runs/startup_sweep.txt). A full run takes about 35 minutes.
+MEASURE        ?= build/measure
+MEASURE_SEEDS  ?= 1 2 3 4 5 6 7 8 9 10 11 12
+MEASURE_STEP   ?= 1
+MEASURE_JOBS   ?= 4
+MEASURE_MODELS := $(UNIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/sram_256x64_model.sv tb/sram_64x64_model.sv
+
+.PHONY: measure-startup
+measure-startup:
+	mkdir -p $(MEASURE)
+	verilator --binary --timing -j $(MEASURE_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+		--x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
+		--top-module coorg_aead_tb -Mdir $(MEASURE)/obj -Irtl $(MEASURE_MODELS) \
+		$$(python3 -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])') \
+		-v $(UNIT_CELLS) > $(MEASURE)/build.log 2>&1 || { tail -n 5 $(MEASURE)/build.log; exit 1; }
+	python3 scripts/measure_startup.py --bench $(MEASURE)/obj/Vcoorg_aead_tb --out $(MEASURE) \
+		--seeds $(MEASURE_SEEDS) --step $(MEASURE_STEP) --jobs $(MEASURE_JOBS)
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The bench, mutants and coverage on the RTL, then the flow through placement

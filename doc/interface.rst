@@ -262,20 +262,23 @@ One message is processed at a time, and each adds a start-up time. The
 start-up is counted from the cycle in which the header beat is taken to the
 cycle in which the status beat is taken, less the message blocks times the
 rate (msg_len divided by 16 and rounded up), with the frame sent without gaps
-and the output accepted at once. The table lists it for messages without
-associated data and up to 1,000 bytes, and the period at which queued
-one-block messages follow each other.
+and the output accepted at once. The table lists it in clk cycles for messages
+without associated data and up to 1,000 bytes, and the period at which queued
+16-byte messages follow each other, taken between their status beats. The
+ranges are the extremes measured at every msg_len from 0 to 1,000 and over 64
+queued messages, with twelve seeds for keys, nonces, data and TRNG entropy,
+rounded outward to a multiple of 5.
 
-========================================== ================= =================
-Message                                    Start-up (cycles) One-block period
-========================================== ================= =================
-OCB encryption                             201 to 223        224
-OCB decryption, release_before_verify 1    238 to 313        331
-OCB decryption, release_before_verify 0    232 to 557        331
-COLM0 encryption                           267 to 331        328
-COLM0 decryption, release_before_verify 1  467 to 530        530
-COLM0 decryption, release_before_verify 0  471 to 727        530
-========================================== ================= =================
+========================================== ================= ================= ===========
+Message                                    Start-up          One-block period  Mean period
+========================================== ================= ================= ===========
+OCB encryption                             190 to 235        215 to 235        225
+OCB decryption, release_before_verify 1    230 to 330        325 to 340        331
+OCB decryption, release_before_verify 0    225 to 570        325 to 340        331
+COLM0 encryption                           265 to 335        325 to 330        328
+COLM0 decryption, release_before_verify 1  435 to 535        525 to 535        530
+COLM0 decryption, release_before_verify 0  445 to 735        525 to 535        530
+========================================== ================= ================= ===========
 
 Each block of associated data adds about 20 cycles. A decryption with
 release_before_verify 0 sends its plaintext after the tag check at one beat
@@ -306,8 +309,9 @@ core is in reset or in test mode, while memory BIST runs or is being started,
 while the key slot presented on key_slot is used by a message, and while a
 word waits for a cycle without an engine key read. A message uses its slot
 from the cycle in which its header beat is taken on s_axis until its status
-beat is queued for output, a few cycles before that beat is offered on
-m_axis. A load of another slot proceeds while messages run.
+beat is queued for output, which is at most 20 cycles before that beat is
+offered on m_axis while m_axis_tready is high, and can be earlier while
+m_axis_tready is low. A load of another slot proceeds while messages run.
 
 A header naming a slot and a word for that slot can be taken in the same
 cycle. The word then acts on the slot before the message checks it, and the

@@ -407,25 +407,30 @@ module coorg_aead_tb;
     u_sink.hold = 1'b0;
   endtask
 
-  task automatic load_case(input string name);
+  // Key, input and expected files that share one path prefix
+  task automatic load_files(input string prefix);
     logic found;
-    step = {"load ", name};
-    u_keys.load({"tests/cases/", name, ".key.hex"}, found);
+    u_keys.load({prefix, ".key.hex"}, found);
     if (!found) begin
-      fail_now({"tests/cases/", name, ".key.hex missing"});
+      fail_now({prefix, ".key.hex missing"});
     end
-    u_stream.load({"tests/cases/", name, ".in.hex"}, found);
+    u_stream.load({prefix, ".in.hex"}, found);
     if (!found) begin
-      fail_now({"tests/cases/", name, ".in.hex missing"});
+      fail_now({prefix, ".in.hex missing"});
     end
-    u_sink.load({"tests/cases/", name, ".out.hex"}, found);
+    u_sink.load({prefix, ".out.hex"}, found);
     if (!found) begin
-      fail_now({"tests/cases/", name, ".out.hex missing"});
+      fail_now({prefix, ".out.hex missing"});
     end
     if (u_stream.frame_count != u_sink.message_count || u_stream.frame_count == 0) begin
-      fail_now($sformatf("%s has %0d frames and %0d expected messages", name, u_stream.frame_count,
+      fail_now($sformatf("%s has %0d frames and %0d expected messages", prefix, u_stream.frame_count,
                          u_sink.message_count));
     end
+  endtask
+
+  task automatic load_case(input string name);
+    step = {"load ", name};
+    load_files({"tests/cases/", name});
   endtask
 
   // Slots that the loaded case names in a header or a key word
@@ -2447,6 +2452,145 @@ module coorg_aead_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Start-up measurement
+  // ---------------------------------------------------------------------------
+  // Run by make measure-startup, outside the sign-off runs. Each message of the +vectors files runs alone
+  // after its own key load, or with +queued every frame follows the key file at once, and the cycle numbers
+  // of its handshakes are printed.
+  localparam int MEASURE_TIMEOUT = 20000;
+  localparam int SLOT_WORDS      = 44;
+  localparam int PROBE_INDEX     = 5;
+
+  logic        measuring = 1'b0;
+  logic        measure_open = 1'b0;
+  logic        measure_offered = 1'b0;
+  logic [63:0] measure_headers [$];
+  logic [63:0] measure_words [$];
+  logic [63:0] measure_offers [$];
+  logic [63:0] measure_statuses [$];
+
+  // Sampled as in the late-beat monitor
+  initial begin
+    forever begin
+      wait (measuring);
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (measuring && s_axis_tvalid && s_axis_tready) begin
+        if (!measure_open) begin
+          measure_headers.push_back(cycle);
+        end
+        measure_open = !s_axis_tlast;
+      end
+      if (measuring && key_valid && key_ready) begin
+        measure_words.push_back(cycle);
+      end
+      if (measuring && m_axis_tvalid && m_axis_tuser && !measure_offered) begin
+        measure_offers.push_back(cycle);
+        measure_offered = 1'b1;
+      end
+      if (measuring && m_axis_tvalid && m_axis_tready && m_axis_tuser) begin
+        measure_statuses.push_back(cycle);
+        measure_offered = 1'b0;
+      end
+    end
+  end
+
+  task automatic clear_measure();
+    measure_headers.delete();
+    measure_words.delete();
+    measure_offers.delete();
+    measure_statuses.delete();
+  endtask
+
+  // Words counts the key words taken, which only a message alone has
+  task automatic check_measure(input int count, input int words);
+    if (measure_headers.size() != count || measure_words.size() != words || measure_offers.size() != count
+        || measure_statuses.size() != count) begin
+      error($sformatf("%0d messages but %0d headers, %0d probe words, %0d offers, %0d status beats", count,
+                      measure_headers.size(), measure_words.size(), measure_offers.size(),
+                      measure_statuses.size()));
+    end
+  endtask
+
+  // A frame of the file, its slot loaded just before it, then idle until its output is done. From the cycle
+  // after its header, a word of index 5 for its slot waits at the key port. With no load in progress the
+  // key store ignores it, and key_ready takes it as soon as the message no longer holds the slot.
+  task automatic measure_alone(input int frame, inout logic [63:0] state);
+    logic taken;
+    u_keys.send_words(SLOT_WORDS * frame + 1, SLOT_WORDS * frame + SLOT_WORDS);
+    clear_measure();
+    wait_cycles(random_range(state, 0, 31));
+    fork
+      begin
+        play_frames(frame, 1, MEASURE_TIMEOUT);
+      end
+      begin
+        wait (measure_headers.size() > 0);
+        @(negedge clk);
+        u_keys.send_word(header_slot(u_stream.header(frame)), 6'(PROBE_INDEX), '0, '0, taken);
+      end
+    join
+    check_measure(1, 1);
+    if (total_errors() == 0) begin
+      $display("MEASURE %016h header %0d word %0d offered %0d status %0d", u_stream.header(frame),
+               measure_headers[0], measure_words[0], measure_offers[0], measure_statuses[0]);
+    end
+  endtask
+
+  task automatic measure_queue();
+    int count;
+    count = u_stream.frame_count;
+    load_keys();
+    clear_measure();
+    play_all(MEASURE_TIMEOUT * count);
+    check_measure(count, 0);
+    if (total_errors() == 0) begin
+      for (int f = 0; f < count; f++) begin
+        $display("MEASURE %016h header %0d status %0d", u_stream.header(f), measure_headers[f],
+                 measure_statuses[f]);
+      end
+    end
+  endtask
+
+  task automatic test_startup();
+    string       vectors;
+    int          parts;
+    logic        queued;
+    logic [63:0] state;
+
+    if (!$value$plusargs("vectors=%s", vectors) || !$value$plusargs("parts=%d", parts)) begin
+      fail_now("test=startup needs +vectors=PREFIX and +parts=N");
+    end
+    queued = $test$plusargs("queued");
+    state = random_seed(seed, 15);
+
+    bring_up(1'b1);
+    u_stream.gap_percent = 0;
+    u_sink.stall_percent = 0;
+    u_keys.gap_percent = 0;
+    measuring = 1'b1;
+    for (int part = 0; part < parts; part++) begin
+      step = $sformatf("load part %0d", part);
+      load_files($sformatf("%s_%0d", vectors, part));
+      if (queued) begin
+        step = $sformatf("part %0d queued", part);
+        measure_queue();
+      end
+      else begin
+        if (u_keys.word_count != SLOT_WORDS * u_stream.frame_count) begin
+          fail_now($sformatf("%s_%0d: %0d key words for %0d frames", vectors, part, u_keys.word_count,
+                             u_stream.frame_count));
+        end
+        for (int f = 0; f < u_stream.frame_count; f++) begin
+          step = $sformatf("part %0d frame %0d", part, f);
+          measure_alone(f, state);
+        end
+      end
+    end
+    measuring = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
   function automatic real test_watchdog(input string name);
@@ -2464,6 +2608,7 @@ module coorg_aead_tb;
       "scan":          return 3.0e6;
       "shift_power":   return 1.0e6;
       "late_beats":    return 6.0e6;
+      "startup":       return 1.0e8;
       default:         return 0.0;
     endcase
   endfunction
@@ -2483,6 +2628,7 @@ module coorg_aead_tb;
       "scan":          test_scan();
       "shift_power":   test_shift_power();
       "late_beats":    test_late_beats();
+      "startup":       test_startup();
       default:         fail_now($sformatf("unknown test '%s'", name));
     endcase
   endtask
