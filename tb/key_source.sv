@@ -84,8 +84,12 @@ module key_source
     return 0;
   endfunction
 
-  // Index 0 starts a load, 43 in order ends it, any other order ends it invalid
+  // Index 0 starts a load, 43 in order ends it, any other order ends it invalid. Without a load in
+  // progress, another index is ignored.
   task automatic track(input logic [3:0] slot, input logic [5:0] index);
+    if (index != 0 && !model_loading[slot]) begin
+      return;
+    end
     if (index == 0) begin
       model_valid[slot] = 1'b0;
       model_loading[slot] = 1'b1;
