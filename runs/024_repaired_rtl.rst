@@ -140,6 +140,40 @@ the scan description used to say, chains 12 and 13 fail their flush and
 unload at slow as well (they pass at the reported 28.3 ns), so the check
 fails on that input.
 
+Run 024a recorded sign-off
+==========================
+
+The whole sign-off command with --record on the same GDS (signoff run
+signoff/coorg_aead.toml --record -j 4, 112 minutes, drc 100 minutes of it),
+in a clone at commit 6d73795, whose RTL, bench and constraints are those of
+the subset above. Verdict SIGNOFF FAIL: 23 checks pass, slack, clocks,
+electrical and mutants are open under their pending rows with the figures
+of the subset, and two fail:
+
+=========== ======= ===============================================================
+Check       Result  Figures
+=========== ======= ===============================================================
+drc         fail    3 of 6 items pass: 8 M5.b (Metal5 space 0.21 um), 16 TV1.a
+                    and 16 TV1.b (TopVia1 width and space) markers, all at x =
+                    1247 um
+antenna     fail    no net over the ratio; the item fails because the pending
+                    row still listed antenna, which has been taken out
+bench       pass    17 of 17 items, 12 runs
+coverage    pass    3 of 3 items
+mutants     open    25 of 30 drawn over all modules, as on the RTL before the
+                    repairs
+gatesim     pass    24 of 24 items
+power       pass    115.0 mW on the OCB workload
+=========== ======= ===============================================================
+
+The drc markers stand where TopMetal1 straps cross the edge of an SRAM
+column: the floorplan stage's grid puts rail via stacks beside the SRAM
+grid's Metal5 stripes, and only the ECO stage takes them out
+(flow/coorg_aead/eco/grid_stacks.tcl, which removed 34 stacks in run 024's
+ECO stage). A GDS written from the route stage therefore breaks these
+rules; run 020's GDS, written after the ECO rounds, passed drc. The
+figures went to runs/signoff.csv.
+
 Findings
 ========
 
@@ -149,5 +183,8 @@ Findings
   routes, from -5.17 ns on the extraction).
 - The ORFS antenna loop after detailed routing cleared every antenna net
   here; the closing round's last route has no such loop.
+- The route stage's GDS breaks M5.b, TV1.a and TV1.b at the SRAM column
+  edge, which the ECO stage's grid script repairs; the grid of the
+  floorplan stage should leave those stacks out itself.
 - The tester must strobe groups 2 and 3 after the next rising edge of
   scan_clk: their scan_out is valid from 17.9 and 22.5 ns at slow.

@@ -38,5 +38,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 022   022_scaled_estimates.rst sign-off part  -2.268    -116.0     -0.268     0          -          1,412,089 std  scaled route estimates, second hold pass, 0.15 ns shift margin; subset only
 023   023_shift_margin.rst     sign-off part  -1.307    -29.09     -0.308     0          -          1,387,601 std  shift delays at 0.06 ns (336 cells), 30% drive margins; func hold closed; subset only
 024   024_repaired_rtl.rst     route          -0.823    -197.8     0.030      1          0 router   1,851,757 all  repaired RTL from synthesis; flow figures at global route; ECO rounds running
-024a  024_repaired_rtl.rst     sign-off part  -6.355    -707.0     -0.594     -          -          1,294,807 std  run 024's route stage to GDS; antenna clean; subset only
+024a  024_repaired_rtl.rst     sign-off       -6.355    -707.0     -0.594     -          40 deck    1,294,807 std  run 024's route stage to GDS; recorded, SIGNOFF FAIL (drc at SRAM edge, antenna row)
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

@@ -31,11 +31,16 @@ runs/024_repaired_rtl.rst). Synthesis, floorplan, placement, clock tree and
 routing are done; the ECO rounds (make eco, eco-drive and eco-close, with
 two more full routes) had not finished at this commit, so run 024 has no
 final GDS and no sign-off yet. Run 024a took run 024's route-stage database
-to GDS in a clone and ran the sign-off command on it in parts without
---record (every check but drc, bench, mutants and coverage), the
-project's checks and the test timing reports. Its timing is that of a layout before any repair on extracted
-wiring (setup -6.355 ns, as run 013's release), so it shows where the ECO
-rounds start, not what they reach. The scan windows and scan_en waits of the
+to GDS in a clone, ran the project's checks and the test timing reports on
+it, and then the whole sign-off command with --record at commit 6d73795:
+SIGNOFF FAIL, 23 checks pass, slack, clocks, electrical and mutants are
+open, and drc fails on 40 markers where the grid's rail via stacks stand
+beside the SRAM grid's Metal5 stripes, which only the ECO stage takes out
+(antenna failed only on its stale pending row, now removed). Its timing is
+that of a layout before any repair on extracted wiring (setup -6.355 ns, as
+run 013's release), so it shows where the ECO rounds start, not what they
+reach. The ECO rounds of run 024 were restarted from its routed database at
+commit c6087df and were still running at this commit. The scan windows and scan_en waits of the
 scan description (sections 1.2 and 1.3) come from run 024a's clock tree and
 routes; the closing round moves and twins about a hundred tree buffers, so
 the figures are to be read again from the final layout.
@@ -67,7 +72,7 @@ The table gives run 024a's figures where it measured them, and run 020's
 | Crossings | every crossing listed with its scheme | pass | run 024a, sign-off crossings |
 | Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 024a |
 | Routing | no overflow, no violation, no open or short, antenna rules | global route one gcell over (cleared by detailed routing; check now fails on it), 0 violations, sign-off routing pass; antenna: no net over the ratio | run 024, run 024a |
-| DRC | the kit's deck, main and extra rules | pass | run 020 (RTL before the repairs), sign-off drc |
+| DRC | the kit's deck, main and extra rules | 8 M5.b, 16 TV1.a and 16 TV1.b markers at the edge of an SRAM column (rail via stacks that the ECO stage removes; run 020's GDS after the ECO rounds passed); open | run 024a, sign-off drc |
 | LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 024a, sign-off lvs |
 | Equivalence | final netlist equal to the synthesized one | pass | run 024a, sign-off equiv |
 | Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 024a, sign-off grid and make check-layout |
@@ -82,10 +87,10 @@ The table gives run 024a's figures where it measured them, and run 020's
 | Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 024a, make check-scan-enable |
 | Hold buffers | under 8% of cell area, func and shift together | 1.42% | run 024a, make check-layout |
 | Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 115.0 mW (run 024a); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off power and ir |
-| Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | sign-off bench at commit 87c8b9b |
+| Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them (also with this commit's bench) | run 024a, sign-off bench |
 | Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 024a, sign-off gatesim |
-| Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 020 (RTL before the repairs), sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes); 17 of 20 control; open | run 020 (RTL before the repairs), sign-off mutants |
+| Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 024a, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control; open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 024a, sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 6.022 ns slow, 2.434 ns fast | `make views`, run 024a |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
@@ -148,6 +153,7 @@ depart from the plan:
     make cases          # vectors from the reference model
     make test-model     # model tests (pytest)
     make unit           # unit benches (test_control_tb in Icarus with kit cell delays at three corners)
+    make measure-startup   # start-up and slot release of every msg_len 0 to 1,000 (interface 4.4 and 5; runs/startup_sweep.txt)
     make synth floorplan place check-floorplan
     make cts route eco eco-drive eco-close finish   # ECO rounds on the routed database (runs 014 to 020)
     make eco-antenna    # trial antenna and hold round on 5_route, outside the chain and CI (run 020, at commit 788fea1)
