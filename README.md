@@ -40,7 +40,7 @@ beside the SRAM grid's Metal5 stripes, which only the ECO stage takes out
 that of a layout before any repair on extracted wiring (setup -6.355 ns, as
 run 013's release), so it shows where the ECO rounds start, not what they
 reach. The ECO rounds of run 024 were restarted from its routed database at
-commit c6087df and were still running at this commit. The scan windows and scan_en waits of the
+commit 6d73795 and were still running at this commit. The scan windows and scan_en waits of the
 scan description (sections 1.2 and 1.3) come from run 024a's clock tree and
 routes; the closing round moves and twins about a hundred tree buffers, so
 the figures are to be read again from the final layout.
