@@ -67,7 +67,8 @@ ECO_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef ECO_SCAN_LINKS=$(CURDIR)
 .PHONY: eco eco-drive eco-clock
 eco: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_4_routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
-	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=30 \
+		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 # Second round: drivers sized to their extracted loads (run 016)
 eco-drive: $(SRAM_VIEWS)
