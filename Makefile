@@ -62,13 +62,15 @@ route: $(SRAM_VIEWS)
 ECO_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links.txt \
 	ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.2
 
-# First round: repairs, chain-link delays and grid clean-up; its output takes the place of 5_route for the final
-# stage (run 014)
+# First round: repairs, chain-link delays and grid clean-up, then a fresh global and detailed route of every signal
+# net in a session of its own; its output takes the place of 5_route for the final stage (runs 014, 025)
 .PHONY: eco eco-drive eco-clock
 eco: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_4_routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
-	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=30 \
-		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_5_eco_placed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	ECO_INPUT=5_5_eco_placed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_END_ITER=8 \
+		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=5_5_eco_wire
+	cp $(RESULTS)/5_5_eco_placed.sdc $(RESULTS)/5_route.sdc
 
 # Second round: drivers sized to their extracted loads (run 016)
 eco-drive: $(SRAM_VIEWS)

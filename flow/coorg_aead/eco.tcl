@@ -146,14 +146,15 @@ report_tns
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 
 # ---------------------------------------------------------------------------
-# Detailed routing of every signal net on the guides, with antenna repair
+# Every signal wire out; the next session routes the block afresh
 # ---------------------------------------------------------------------------
 # With only the changed nets' wires taken out, run 024's detailed route went from 22,615 violations to 13 in 16
-# passes of about 10 minutes each, then stayed at 1 to 3 for over 30 more and had not ended after six hours. The
-# routing stage's detailed route of every net on its guides ended at 0 in 8 passes and 78 minutes. Every signal
-# wire is therefore taken out here: the changed nets keep the guides of the incremental global route above and the
-# others those of the routing stage, which their old wires followed. The pass count is bounded, so that a route
-# that does not converge still ends with its database and its violation report.
+# passes of about 10 minutes each, then stayed at 1 to 3 for over 30 more and had not ended after six hours. With
+# every wire taken out and the guides kept (the incremental global route's for the changed nets, the routing
+# stage's for the rest) it went from 43,841 to 67 in 15 passes and was stopped (run 025). The routing stage's
+# fresh global route and detailed route of every net ended at 0 in 8 passes and 78 minutes, so the ECO's database
+# is written without signal wires and routed globally and in detail in a session of its own (eco_close_wire.tcl),
+# as the closing round does, and repairs antennas and places the fillers after it.
 set wired 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -161,18 +162,8 @@ foreach net [$block getNets] {
         incr wired
     }
 }
-utl::report "ECO: every signal wire taken out ($wired nets) for the detailed route"
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -drc_report_iter_step 5 \
-    -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1]
-detailed_route {*}$route_args
-set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_round
-}
+utl::report "ECO: every signal wire taken out ($wired nets)"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+check_placement -verbose
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

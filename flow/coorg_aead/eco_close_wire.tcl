@@ -51,7 +51,28 @@ utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 # ---------------------------------------------------------------------------
 # The detailed router takes the fresh global routes once; the database is written as it stands, and antenna repair
 # with the port register change is the next session (eco_close_final.tcl), so that a failure there keeps the route.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_close_wire_drc.rpt -drc_report_iter_step 5 -verbose 1]
-set route_log [file join $::env(LOG_DIR) 5_9_close_wire.log]
+# The ECO stage bounds the passes (ECO_DROUTE_END_ITER), so that a route that does not converge still ends with
+# its database and its violation report
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+    lappend route_args -droute_end_iter $::env(ECO_DROUTE_END_ITER)
+}
+set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 eco_detailed_route $route_args $route_log
+
+# In the ECO stage (ECO_ANTENNA_ROUNDS), antenna repair on the detailed wires follows, each round with a routing of
+# at most ECO_ANTENNA_END_ITER passes, and then the fillers
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    set antenna_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antenna_drc.rpt -verbose 1 \
+        -droute_end_iter $::env(ECO_ANTENNA_END_ITER)]
+    set antenna_round 0
+    while {[check_antennas] && $antenna_round < $::env(ECO_ANTENNA_ROUNDS)} {
+        repair_antennas
+        detailed_route {*}$antenna_args
+        incr antenna_round
+    }
+    check_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
