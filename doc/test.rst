@@ -42,8 +42,8 @@ Group  Clock in shift                   Rising edge in the 20 ns period
 
 scan_in[c] is sampled by the first flip-flop of chain c on its group's edge,
 and scan_out[c] changes after its group's edge. Each group's flip-flops are
-clocked through the group's tree, so the edges reach them 5.6 to 20.4 ns
-after the rising edge of scan_clk at the slow corner and 2.2 to 14.3 ns after
+clocked through the group's tree, so the edges reach them 5.5 to 20.2 ns
+after the rising edge of scan_clk at the slow corner and 2.2 to 14.2 ns after
 it at the fast corner. The scan_out of groups 2 and 3 therefore changes after
 the next rising edge of scan_clk, later on a slow part than on a fast one.
 
@@ -59,10 +59,10 @@ Group scan_in change                scan_out valid                Tester times
 ----- ----------------------------- ----------------------------- ----------------
 \      slow           fast           slow           fast           drive   strobe
 ===== ============== ============== ============== ============== ======= ========
-0     -13.9 to 4.3   -17.5 to 1.4   9.5 to 26.8    3.8 to 22.6    -6.2    16.1
-1     -9.7 to 8.1    -15.7 to 3.0   12.5 to 30.5   5.0 to 24.3    -3.4    18.4
-2     -3.8 to 14.2   -7.5 to 11.3   17.9 to 36.7   13.1 to 32.5   3.7     25.2
-3     0.4 to 18.1    -5.8 to 12.9   22.5 to 40.2   15.0 to 34.0   6.6     28.3
+0     -13.7 to 4.3   -17.5 to 1.3   9.4 to 26.8    3.8 to 22.6    -6.2    16.0
+1     -9.5 to 8.2    -15.6 to 3.0   12.7 to 30.6   5.0 to 24.3    -3.2    18.5
+2     -4.1 to 14.1   -7.6 to 11.2   17.8 to 36.5   13.1 to 32.5   3.6     25.2
+3     0.3 to 18.1    -5.8 to 12.9   22.4 to 40.1   14.9 to 34.0   6.6     28.2
 ===== ============== ============== ============== ============== ======= ========
 
 The windows come from static timing of the final layout in shift mode, with
@@ -84,10 +84,10 @@ A test session runs the steps below.
    scan_clk.
 4. Shift the load pattern on scan_clk.
 5. Hold scan_clk low for at least 10 ns after its last falling edge, stop clk
-   and lite_clk low, lower scan_en, wait at least 8.3 ns, and give the
+   and lite_clk low, lower scan_en, wait at least 7.5 ns, and give the
    capture pulses on clk (and lite_clk for the register file). The macros
    stay disabled and their output registers do not capture.
-6. Leave clk and lite_clk high, raise scan_en at least 1.9 ns after the last
+6. Leave clk and lite_clk high, raise scan_en at least 1.5 ns after the last
    capture edge, wait at least 7.0 ns, and shift the response out while the
    next pattern shifts in.
 7. To leave test mode, hold scan_en low and both resets low for at least 3
@@ -96,8 +96,8 @@ A test session runs the steps below.
    then invalid.
 
 The waits cover the delay from the scan_en pin to the scan enable of every
-flip-flop and clock gate (3.0 to 9.1 ns at the slow corner) and to the
-selects of the test clock multiplexers (4.7 to 7.8 ns), so that no enable
+flip-flop and clock gate (2.9 to 10.5 ns at the slow corner) and to the
+selects of the test clock multiplexers (4.6 to 7.5 ns), so that no enable
 or select changes within a clock pulse or within the hold time of an edge.
 They are the longer of the two corners' figures, which the slow corner sets.
 

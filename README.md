@@ -7,12 +7,12 @@ first-order domain-oriented masking, with eight masked tower-field S-box
 lanes, four blocks in flight, a Trivium keystream reseeded from the chip's
 TRNG, full scan in four staggered shift groups and memory BIST.
 
-![Routed layout, run 024a](doc/layout.png)
+![Routed layout, run 025](doc/layout.png)
 
-The picture shows the GDS of run 024a (the repaired RTL, taken to GDS from
-its route stage): the two SRAM columns with their Metal5 grids, band D of
-round datapath cells between the round-key rows, the share bands above and
-below, and the three channels.
+The picture shows the GDS of run 025 (the repaired RTL after the first ECO
+round, routed afresh): the two SRAM columns with their Metal5 grids, band D
+of round datapath cells between the round-key rows, the share bands above
+and below, and the three channels.
 
 ## Status
 
@@ -25,29 +25,35 @@ for the Ktop step, whose stretch loops a following result could cut short
 (a late nonce hung the block). The bench's test=late_beats fails on the RTL
 before them and passes after.
 
-The repaired RTL is being laid out again from synthesis with the make
-signoff chain (run 024, flow inputs of commit bd3e42b;
-runs/024_repaired_rtl.rst). Synthesis, floorplan, placement, clock tree and
-routing are done; the ECO rounds (make eco, eco-drive and eco-close, with
-two more full routes) had not finished at this commit, so run 024 has no
-final GDS and no sign-off yet. Run 024a took run 024's route-stage database
-to GDS in a clone, ran the project's checks and the test timing reports on
-it, and then the whole sign-off command with --record at commit 6d73795:
-SIGNOFF FAIL, 23 checks pass, slack, clocks, electrical and mutants are
-open, and drc fails on 40 markers where the grid's rail via stacks stand
-beside the SRAM grid's Metal5 stripes, which only the ECO stage takes out
-(antenna failed only on its stale pending row, now removed). Its timing is
-that of a layout before any repair on extracted wiring (setup -6.355 ns, as
-run 013's release), so it shows where the ECO rounds start, not what they
-reach. The ECO rounds of run 024 were restarted from its routed database at
-commit 6d73795 and were still running at this commit. The scan windows and scan_en waits of the
-scan description (sections 1.2 and 1.3) come from run 024a's clock tree and
-routes; the closing round moves and twins about a hundred tree buffers, so
-the figures are to be read again from the final layout.
+The repaired RTL was laid out again from synthesis (run 024, flow inputs
+of commit bd3e42b) and taken through the first ECO round (make eco) and
+the final stage as run 025 (commit af2d81c; runs/025_eco_route.rst). The
+first ECO round's detailed route of the changed nets did not converge in
+six hours on this block, so the round now writes its database with no
+signal wire and routes every net globally and in detail afresh in a
+session of its own, which ended at 0 violations in six passes and about
+an hour, then two antenna rounds (3 nets left over the ratio). The drive
+round (eco-drive) and the closing round (eco-close) were not run on it:
+each has a detailed route of the changed nets like the one that did not
+converge, and together they take about five hours.
 
-The last recorded sign-off, run 020's at commit 474ffc7 (SIGNOFF OPEN, 24
-checks pass), and runs 021 to 023 are of the RTL before the repairs. The
-closing round as committed was judged on them: against run 020, run 023
+On run 025's GDS the whole sign-off command with --record was started at
+commit af2d81c and was still running at this commit (drc, lvs and clocks
+had not reported). slack, electrical and antenna do not pass:
+setup -6.163 ns at slow through fanout buffers that the ECO session sized
+for no-wire loads (fanout*, sg13g2_buf_1 on 350 to 600 fF after the
+route), which is the job of the drive round, recovery -1.147 ns on the
+reset tree behind such a buffer, hold -0.158 ns at fast, capture hold
+-0.080 ns, shift hold -0.384 ns (105 chain links), 135 slew and 92
+capacitance misses at slow and 3 antenna nets. The drc markers of run 024a
+at the SRAM column edge were rail via stacks that the ECO session's grid
+script takes out. The scan windows and scan_en waits of the scan
+description (sections 1.2 and 1.3), interface section 10 and the clk to
+lite_clk figures below come from run 025's layout (make test-timing).
+
+Of the RTL before the repairs, the last recorded sign-off is run 020's at
+commit 474ffc7 (SIGNOFF OPEN, 24 checks pass), followed by runs 021 to 023.
+The closing round as committed was judged on them: against run 020, run 023
 closed functional hold at slow and typical and capture hold, and left setup
 -1.307 ns (115 endpoints), shift hold -0.308 ns, 13 slew and 9 capacitance
 misses, clock slew 563 ps at 8 pins and 58 antenna nets
@@ -59,39 +65,39 @@ since the router refuses wires of a database written after
 extract_parasitics (DRT-1010); and the last clock pins over the slew limit
 sit on leaf nets round the congestion of the centre channel.
 
-The table gives run 024a's figures where it measured them, and run 020's
-(RTL before the repairs) where it did not; the source column says which.
+The table gives run 025's figures where they were measured, and earlier
+runs' where they were not; the source column says which.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -6.355 ns (1,000 endpoints, TNS -707 ns; route stage before the ECO rounds); hold -0.135 ns at slow, -0.159 ns at fast (149 endpoints); open | run 024a, sign-off slack |
-| Capture and shift | setup and hold met at slow and fast | capture setup -6.355 ns at slow, capture hold -0.159 ns at fast; shift setup passes, shift hold -0.594 ns at slow (120 chain links); open | run 024a, sign-off slack |
-| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 239 slew and 183 capacitance misses at slow, fanout 16 at two clock root buffers; open | run 024a, sign-off electrical |
+| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -6.163 ns (1,639 endpoints, TNS -2,256 ns; first ECO round only, fanout buffers sized for no-wire loads), typical -0.372 ns; recovery -1.147 ns (2,398 endpoints); hold -0.139 ns at slow, -0.158 ns at fast (34 endpoints); open | run 025, sign-off slack |
+| Capture and shift | setup and hold met at slow and fast | capture setup -6.163 ns at slow, capture hold -0.080 ns at fast (14 endpoints); shift hold -0.384 ns at slow (105 chain links); open | run 025, sign-off slack |
+| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 135 slew and 92 capacitance misses at slow, worst slew 5.51 ns, worst load 604 fF on an sg13g2_buf_1 fanout buffer of the ECO session; open | run 025, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
 | Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 915 ps at typical at 222 register clock pins (run 020: 663 ps at 8 after the closing round); open | run 024a, sign-off clocks |
-| Crossings | every crossing listed with its scheme | pass | run 024a, sign-off crossings |
-| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 024a |
-| Routing | no overflow, no violation, no open or short, antenna rules | global route one gcell over (cleared by detailed routing; check now fails on it), 0 violations, sign-off routing pass; antenna: no net over the ratio | run 024, run 024a |
+| Crossings | every crossing listed with its scheme | pass | run 025, sign-off crossings |
+| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 025 |
+| Routing | no overflow, no violation, no open or short, antenna rules | fresh global route of the ECO round without overflow, detailed route 0 violations, sign-off routing pass; antenna: 3 nets over the ratio (617, 312 and 214 against 200), sign-off antenna fails | run 025, sign-off routing and antenna |
 | DRC | the kit's deck, main and extra rules | 8 M5.b, 16 TV1.a and 16 TV1.b markers at the edge of an SRAM column (rail via stacks that the ECO stage removes; run 020's GDS after the ECO rounds passed); open | run 024a, sign-off drc |
 | LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 024a, sign-off lvs |
-| Equivalence | final netlist equal to the synthesized one | pass | run 024a, sign-off equiv |
-| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 024a, sign-off grid and make check-layout |
+| Equivalence | final netlist equal to the synthesized one | pass | run 025, sign-off equiv |
+| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 025, sign-off grid and make check-layout |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
 | COLM0 rate, 8 lanes | 40 cycles per block | 40.000 | bench test=workload_colm |
-| Cells | about 31,000, at most 62,000 | 56,071 synthesized; sign-off size pass | run 024, run 024a |
-| Utilization | 56% | 55.9% outline, 64.2% final with tree, repairs and taps | run 024a, make check-layout |
-| Scan groups and chains | four quarters, 16 chains within 5% | 2,281, 2,281, 2,281 and 2,280 per group, 16 chains of 570 to 571 | run 024a, make check-layout |
-| Scan shift simulation | every chain of the final netlist | 16 of 16 without delays; with the layout's delays at slow and fast, 12 of 16 (chains 1, 9, 14 and 15 fail, which hold the worst shift hold misses of the route stage); open | run 024a, scripts/scan_shift_sim |
-| Scan tester times | scan_in and scan_out windows per group, waits round scan_en | windows and waits at slow and fast in the scan description 1.2 and 1.3 | run 024a, make test-timing |
-| clk to lite_clk skew | lite_clk within 0.45 ns of clk either way (integration notes 2) | hold uncertainty of 0.5 ns on the transfers; allowed skew at fast 0.543 ns late, 0.548 ns early; at slow a clk to lite_clk setup miss of -0.818 ns, not yet repaired | run 024a, make test-timing |
-| Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 024a, make check-scan-enable |
-| Hold buffers | under 8% of cell area, func and shift together | 1.42% | run 024a, make check-layout |
+| Cells | about 31,000, at most 62,000 | 56,071 synthesized; sign-off size pass | run 024, run 025 |
+| Utilization | 56% | 55.9% outline, 64.8% final with tree, repairs and taps | run 025, make check-layout |
+| Scan groups and chains | four quarters, 16 chains within 5% | 2,281, 2,281, 2,281 and 2,280 per group, 16 chains of 570 to 571 | run 025, make check-layout |
+| Scan shift simulation | every chain of the final netlist | with the layout's delays at slow, 11 of 16 (chains 0, 1, 8, 10 and 15 lose bits in flush, load and unload, where shift hold misses); at fast 14 of 16 (chains 0 and 15); open | run 025, make test-timing |
+| Scan tester times | scan_in and scan_out windows per group, waits round scan_en | windows and waits at slow and fast in the scan description 1.2 and 1.3 | run 025, make test-timing |
+| clk to lite_clk skew | lite_clk within 0.45 ns of clk either way (integration notes 2) | hold uncertainty of 0.5 ns on the transfers; allowed skew at fast 0.520 ns late, 0.542 ns early; at slow a clk to lite_clk setup miss of -0.172 ns (u_register_file.control[1]), open | run 025, make test-timing |
+| Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 025, make check-scan-enable |
+| Hold buffers | under 8% of cell area, func and shift together | 2.40% | run 025, make check-layout |
 | Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 115.0 mW (run 024a); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off power and ir |
-| Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them (also with this commit's bench) | run 024a, sign-off bench |
-| Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 024a, sign-off gatesim |
+| Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | run 025, sign-off bench |
+| Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 025, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 024a, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control; open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 024a, sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 6.022 ns slow, 2.434 ns fast | `make views`, run 024a |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control; open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 025, sign-off mutants |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 5.921 ns slow, 2.404 ns fast | `make views`, run 025 |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
 depart from the plan:
