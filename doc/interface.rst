@@ -481,7 +481,7 @@ pulse of scan_clk with scan_en low ends the clear. From then on scan_en selects 
 
 The tester stops the clocks while scan_en changes, with clk and lite_clk high
 when scan_en rises and low when it falls, and scan_clk low for at least 10 ns
-before both changes. scan_en takes up to 10.5 ns to reach every scan enable
+before both changes. scan_en takes up to 10.5 ns (run 025) to reach every scan enable
 and test clock multiplexer, so each change keeps a least wait from the last
 clock edge before it and to the first clock edge after it (1.5 to 7.5 ns),
 which the scan description gives step by step.

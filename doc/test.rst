@@ -65,10 +65,12 @@ Group scan_in change                scan_out valid                Tester times
 3     0.3 to 18.1    -5.8 to 12.9   22.4 to 40.1   14.9 to 34.0   6.6     28.2
 ===== ============== ============== ============== ============== ======= ========
 
-The windows come from static timing of the final layout in shift mode, with
+The windows come from static timing of the final layout (run 025) in shift mode, with
 the derates and clock uncertainty of the shift constraints (make
 test-timing), and the shift simulation of every chain with the layout's
-delays at each corner drives and strobes the pins at the tester times.
+delays at each corner drives and strobes the pins at the tester times. On
+run 025 it passes 11 of 16 chains at slow and 14 of 16 at fast; the others
+lose bits where the layout still misses shift hold, which is open.
 
 1.3 Protocol
 ------------
@@ -99,7 +101,8 @@ The waits cover the delay from the scan_en pin to the scan enable of every
 flip-flop and clock gate (2.9 to 10.5 ns at the slow corner) and to the
 selects of the test clock multiplexers (4.6 to 7.5 ns), so that no enable
 or select changes within a clock pulse or within the hold time of an edge.
-They are the longer of the two corners' figures, which the slow corner sets.
+They are the longer of the two corners' figures, which the slow corner sets
+(run 025).
 
 2. Memory BIST
 ==============
