@@ -166,6 +166,11 @@ route then gave them 350 to 600 fF. That is the job of the second round
 (make eco-drive, drivers sized to their extracted loads), which this run
 did not reach.
 
+Of the 92 capacitance misses at slow, 62 are flip-flop outputs, 20 buffer
+outputs (9 of them the ECO session's fanout buffers) and 4 gate outputs,
+from the sign-off command's max_capacitance report; the drive round sizes
+all of these on extracted loads.
+
 Findings
 ========
 

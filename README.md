@@ -127,7 +127,9 @@ depart from the plan:
 - Timing closure runs as ECO rounds on the routed database (make eco,
   eco-drive and eco-close), since the stages up to the first detailed route
   take about three and a half hours (run 024: clock tree 30 minutes, route
-  stage 2 hours 47 minutes), and each full route about another hour. The closing round routes every signal net twice:
+  stage 2 hours 47 minutes), and each full route about another hour. The first round (make eco) writes its database
+  without signal wires and routes every net globally and in detail afresh in a session of its own, since its detailed
+  route of the changed nets alone did not converge in six hours on run 024 (run 025). The closing round routes every signal net twice:
   a fresh global and detailed route, then, after the port register change,
   the tree buffers moved across the SRAMs and the drive, setup and hold
   repairs on the extraction and a fresh global route, a full detailed route
