@@ -95,9 +95,25 @@ others      pass    lock, design, size, structure, equiv, placement,
                     power, coverage
 =========== ======= ===============================================================
 
-exceptions, sdc and constrained pass as well; mutants is open under its
-pending row. clocks, drc and lvs had not reported when this part of the
-record was written, and the command had given no verdict.
+=========== ======= ===============================================================
+Check       Result  Figures
+=========== ======= ===============================================================
+clocks      open    clock slew 630 ps at typical at 178 register clock pins
+                    (limit 150 ps), the worst at u_offset_a/checksum[46]; port
+                    skew 0.575 ns at slow in func and capture (limit 0.5 ns),
+                    15 of 343 port registers over, the latest
+                    u_key_store.word_slot[1]
+drc         fail    no marker, 3 of 4 items pass; the item fails only because
+                    the pending row still listed drc (row removed)
+mutants     open    25 of 30, the survivors of run 024a
+others      pass    rtl, routing, macros, gatesim (24 of 24), ir (0.69%), lvs,
+                    exceptions, sdc, constrained, goals
+=========== ======= ===============================================================
+
+Verdict SIGNOFF FAIL: 23 checks pass; antenna and drc fail; slack, clocks,
+electrical and mutants are open. 74 minutes on 10 cores. The figures
+went to runs/signoff.csv (setup -6.163 ns, hold -0.384 ns, 115.2 mW, cell
+area 1,317,260 um2, wire length 6,344,340 um).
 
 The project's checks on the same GDS: check-layout passes (hold buffers
 2.40% of cell area, utilization 55.9% outline and 64.8% final, 16 chains
@@ -186,5 +202,8 @@ Findings
 - Two antenna rounds after the fresh route left 3 nets (286, then 35, then
   3); the routing stage's ORFS loop of four rounds left none.
 - The drc markers of run 024a (rail via stacks beside the SRAM stripes)
-  are taken out by the ECO session's grid script (34 stacks); whether run
-  025's GDS passes drc had not been reported when this was written.
+  are taken out by the ECO session's grid script (34 stacks); run 025's
+  GDS has no drc marker.
+- Port skew, which passed on run 024a's route stage, fails after the first
+  ECO round (0.575 ns at slow): the closing round's step that brings the
+  port registers' clock arrivals into the window was not run.

@@ -39,5 +39,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 023   023_shift_margin.rst     sign-off part  -1.307    -29.09     -0.308     0          -          1,387,601 std  shift delays at 0.06 ns (336 cells), 30% drive margins; func hold closed; subset only
 024   024_repaired_rtl.rst     route          -0.823    -197.8     0.030      1          0 router   1,851,757 all  repaired RTL from synthesis; flow figures at global route; first ECO round in run 025
 024a  024_repaired_rtl.rst     sign-off       -6.355    -707.0     -0.594     -          40 deck    1,294,807 std  run 024's route stage to GDS; recorded, SIGNOFF FAIL (drc at SRAM edge, antenna row)
-025   025_eco_route.rst        sign-off       -6.163    -2256      -0.384     0          running    1,317,260 std  first ECO round, routed afresh; drive and closing rounds not run; sign-off running
+025   025_eco_route.rst        sign-off       -6.163    -2256      -0.384     0          0 deck     1,317,260 std  first ECO round, routed afresh; drive and closing rounds not run; SIGNOFF FAIL (antenna 3 nets, drc row)
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

@@ -37,17 +37,20 @@ round (eco-drive) and the closing round (eco-close) were not run on it:
 each has a detailed route of the changed nets like the one that did not
 converge, and together they take about five hours.
 
-On run 025's GDS the whole sign-off command with --record was started at
-commit af2d81c and was still running at this commit (drc, lvs and clocks
-had not reported). slack, electrical and antenna do not pass:
+On run 025's GDS the whole sign-off command with --record ran at
+commit af2d81c (74 minutes on 10 cores): SIGNOFF FAIL, 23 checks
+pass, slack, clocks, electrical and mutants are open under their pending
+rows, antenna fails on 3 nets and drc fails only on its stale pending row
+(no marker; the row is now removed). slack, electrical and antenna:
 setup -6.163 ns at slow through fanout buffers that the ECO session sized
 for no-wire loads (fanout*, sg13g2_buf_1 on 350 to 600 fF after the
 route), which is the job of the drive round, recovery -1.147 ns on the
 reset tree behind such a buffer, hold -0.158 ns at fast, capture hold
 -0.080 ns, shift hold -0.384 ns (105 chain links), 135 slew and 92
-capacitance misses at slow and 3 antenna nets. The drc markers of run 024a
-at the SRAM column edge were rail via stacks that the ECO session's grid
-script takes out. The scan windows and scan_en waits of the scan
+capacitance misses at slow and 3 antenna nets; clock slew is 630 ps at
+178 register clock pins and port skew 0.575 ns at slow. The drc markers of
+run 024a at the SRAM column edge were rail via stacks that the ECO
+session's grid script takes out, and run 025's GDS has none. The scan windows and scan_en waits of the scan
 description (sections 1.2 and 1.3), interface section 10 and the clk to
 lite_clk figures below come from run 025's layout (make test-timing).
 
@@ -74,12 +77,12 @@ runs' where they were not; the source column says which.
 | Capture and shift | setup and hold met at slow and fast | capture setup -6.163 ns at slow, capture hold -0.080 ns at fast (14 endpoints); shift hold -0.384 ns at slow (105 chain links); open | run 025, sign-off slack |
 | Electrical limits | Liberty and SDC limits, a buffer at each switching port | 135 slew and 92 capacitance misses at slow, worst slew 5.51 ns, worst load 604 fF on an sg13g2_buf_1 fanout buffer of the ECO session; open | run 025, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew passes; slew 915 ps at typical at 222 register clock pins (run 020: 663 ps at 8 after the closing round); open | run 024a, sign-off clocks |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.575 ns at slow (15 of 343 port registers over; the closing round's port register step not run); slew 630 ps at typical at 178 register clock pins; open | run 025, sign-off clocks |
 | Crossings | every crossing listed with its scheme | pass | run 025, sign-off crossings |
 | Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 025 |
 | Routing | no overflow, no violation, no open or short, antenna rules | fresh global route of the ECO round without overflow, detailed route 0 violations, sign-off routing pass; antenna: 3 nets over the ratio (617, 312 and 214 against 200), sign-off antenna fails | run 025, sign-off routing and antenna |
-| DRC | the kit's deck, main and extra rules | 8 M5.b, 16 TV1.a and 16 TV1.b markers at the edge of an SRAM column (rail via stacks that the ECO stage removes; run 020's GDS after the ECO rounds passed); open | run 024a, sign-off drc |
-| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 024a, sign-off lvs |
+| DRC | the kit's deck, main and extra rules | pass (no marker; the item fails only on its stale pending row, now removed; density not checked by the command) | run 025, sign-off drc |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 025, sign-off lvs |
 | Equivalence | final netlist equal to the synthesized one | pass | run 025, sign-off equiv |
 | Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 025, sign-off grid and make check-layout |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
@@ -92,10 +95,10 @@ runs' where they were not; the source column says which.
 | clk to lite_clk skew | lite_clk within 0.45 ns of clk either way (integration notes 2) | hold uncertainty of 0.5 ns on the transfers; allowed skew at fast 0.520 ns late, 0.542 ns early; at slow a clk to lite_clk setup miss of -0.172 ns (u_register_file.control[1]), open | run 025, make test-timing |
 | Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 025, make check-scan-enable |
 | Hold buffers | under 8% of cell area, func and shift together | 2.40% | run 025, make check-layout |
-| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 115.0 mW (run 024a); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off power and ir |
+| Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 115.2 mW (run 025); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off power and ir |
 | Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | run 025, sign-off bench |
 | Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 025, sign-off gatesim |
-| Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 024a, sign-off coverage |
+| Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 025, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control; open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 025, sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 5.921 ns slow, 2.404 ns fast | `make views`, run 025 |
 
