@@ -60,19 +60,27 @@ route: $(SRAM_VIEWS)
 # Closure changes on the routed database: the shift-mode hold misses of the chain links are listed first, since the
 # ECO session times the functional mode alone; its output takes the place of 5_route for the final stage
 ECO_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_scan_links.txt \
+	ECO_CHANGED=$(CURDIR)/$(OBJECTS)/eco_changed.txt \
 	ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.2
 
-# First round: repairs, chain-link delays and grid clean-up, then a fresh global and detailed route of every signal
-# net in a session of its own; its output takes the place of 5_route for the final stage (runs 014, 025)
+# The ECO round: drivers sized to their extracted loads, setup sizing, hold repair, delay cells at the chain links
+# under 0.12 ns of shift hold and at the capture-mode hold misses, grid clean-up; then a fresh global and detailed
+# route of every signal net in a session of its own. Its output takes the place of 5_route for the final stage.
+ECO_CAPTURE_LINKS = $(CURDIR)/$(OBJECTS)/eco_capture_links.txt
 .PHONY: eco eco-drive eco-clock
 eco: $(SRAM_VIEWS)
-	$(ECO_ENV) ECO_INPUT=5_4_routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
-	$(ECO_ENV) ECO_INPUT=5_4_routed ECO_OUTPUT=5_5_eco_placed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	ECO_INPUT=5_5_eco_placed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_END_ITER=8 \
+	$(ECO_ENV) ECO_SCAN_MARGIN=0.12 ECO_INPUT=5_4_routed \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
+	$(ECO_ENV) ECO_SCAN_MODE=capture ECO_SCAN_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=5_4_routed \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_capture
+	$(ECO_ENV) ECO_CAPTURE_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=5_4_routed ECO_OUTPUT=5_5_eco_placed \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	ECO_INPUT=5_5_eco_placed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
 		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=5_5_eco_wire
 	cp $(RESULTS)/5_5_eco_placed.sdc $(RESULTS)/5_route.sdc
 
-# Second round: drivers sized to their extracted loads (run 016)
+# Trial rounds, not in the chain: drivers sized to their extracted loads (run 016; the ECO round now does this) and
+# the closing round below, whose detailed routes of changed nets did not converge on the repaired RTL's layout
 eco-drive: $(SRAM_VIEWS)
 	$(ECO_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_6_eco_drive $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_drive.tcl RUN_LOG_NAME_STEM=5_6_eco_drive
 
@@ -219,8 +227,10 @@ TEST_TIMING := $(BUILD)/reports/test_timing
 .PHONY: test-timing
 test-timing:
 	scripts/test_timing --out $(TEST_TIMING) $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
-	scripts/scan_shift_sim --corner slow --timing $(TEST_TIMING) $(RESULTS)/6_final.odb
-	scripts/scan_shift_sim --corner fast --timing $(TEST_TIMING) $(RESULTS)/6_final.odb
+	status=0; \
+	scripts/scan_shift_sim --corner slow --timing $(TEST_TIMING) $(RESULTS)/6_final.odb || status=1; \
+	scripts/scan_shift_sim --corner fast --timing $(TEST_TIMING) $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Model, vectors and project checks
@@ -369,8 +379,6 @@ signoff:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) eco
-	$(MAKE) eco-drive
-	$(MAKE) eco-close
 	$(MAKE) finish
 	status=0; \
 	$(MAKE) views || status=1; \

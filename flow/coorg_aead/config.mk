@@ -112,5 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # 024's route still had one gcell of Metal5 over after 30 extra iterations, with the count falling at each step.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# The ECO round takes every signal wire out and routes the block afresh with antenna repair of its own, so the
+# routing stage's detailed route is only the extraction that the round reads: its antenna rounds (about 45 minutes
+# in run 024) are skipped
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Decap cells break Metal1 spacing (M1.b) beside some cells, so only plain fill goes into the rows
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

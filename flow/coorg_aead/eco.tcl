@@ -4,6 +4,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] .. lib query.tcl]
+source [file join [file dirname [file normalize [info script]]] .. lib eco_lib.tcl]
+source [file join [file dirname [file normalize [info script]]] .. lib clock_sides.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -18,7 +20,9 @@ source [file join $eco_dir grid_stacks.tcl]
 # ---------------------------------------------------------------------------
 # Timing on the routed wires
 # ---------------------------------------------------------------------------
-read_spef $::env(ECO_SPEF)
+# Each corner's copy with the capacitance scaled as the sign-off command's extraction (eco_lib.tcl)
+eco_write_names $::env(ECO_CHANGED) {}
+eco_read_spef $::env(ECO_SPEF) $::env(ECO_CHANGED)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -31,6 +35,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# ---------------------------------------------------------------------------
+# Port register clock arrivals
+# ---------------------------------------------------------------------------
+source [file join $eco_dir port_skew.tcl]
 
 # Cell masters and places before the changes, to find the nets whose wires must go
 set before {}
@@ -48,17 +57,29 @@ global_route -start_incremental
 source [file join $eco_dir clock_fanout.tcl]
 
 # ---------------------------------------------------------------------------
-# Slew, capacitance and fanout
+# Tree buffers across a macro from their registers
 # ---------------------------------------------------------------------------
-# Taking the repair chains out before global routing left some nets on their first, weak driver (run 013)
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Run 025 read 630 ps of clock slew at typical at 178 register clock pins (limit 150 ps). Each 16x tree buffer whose
+# loads lie across a macro, more than 200 um round its end, is moved to them or twinned for them (clock_sides.tcl,
+# as in the closing round); moved and new buffers are legalised with the other changes below
+set clock_side_changed [clock_sides_repair clock_side [eco_next_index clock_side] 8 200]
+utl::report "Clock sides: [dict size $clock_side_changed] nets changed"
+global_connect
+
+# ---------------------------------------------------------------------------
+# Drivers sized to their extracted loads
+# ---------------------------------------------------------------------------
+# repair_design here timed the nets that it made with no wire (EST-0027) and sized its fanout buffers for pin loads
+# alone: in run 025 a buf_1 of its making drove 604 fF after the route and led the worst setup path (-6.16 ns). Every
+# driver over a slew or capacitance limit on the extraction is strengthened instead (drive.tcl).
+source [file join $eco_dir drive.tcl]
 
 # ---------------------------------------------------------------------------
 # Setup, then hold, in the functional mode
 # ---------------------------------------------------------------------------
-# Buffering moves are allowed here, but at most 2% of the cells, since unbounded they strung chains of up to 30
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone" \
-    -max_buffer_percent 2 -verbose
+# Sizing and pin swaps only: they keep every net's routed extraction valid, where a buffering move makes a net that
+# the session would time with no wire
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # ---------------------------------------------------------------------------
@@ -66,29 +87,53 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # ---------------------------------------------------------------------------
 # eco_scan.tcl lists them; each gets delay cells on its SCD pin alone, which only the shift path uses. One delay cell
 # gives about 0.55 ns at slow and 0.25 ns at fast.
-set hold_index 0
+set ::hold_index 0
 foreach inst [$block getInsts] {
     if {[regexp {^hold(\d+)$} [$inst getName]]} {
-        set hold_index [expr {max($hold_index, [string trimleft [string range [$inst getName] 4 end] 0] + 1)}]
+        set ::hold_index [expr {max($::hold_index, [scan [string range [$inst getName] 4 end] %d] + 1)}]
     }
 }
-set links [open $::env(ECO_SCAN_LINKS)]
-set link_count 0
-foreach line [split [read $links] "\n"] {
-    if {$line eq ""} {
-        continue
+# Each cell stands at the pin that it delays, so that it lengthens no other branch of the net
+proc delay_pins {list_file setup_floor} {
+    global hold_index
+    set links [open $list_file]
+    set count 0
+    set skipped 0
+    foreach line [split [read $links] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line pin_name slack
+        set pin [get_pins $pin_name]
+        if {$setup_floor ne "" && [get_property $pin slack_max] < $setup_floor} {
+            incr skipped
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set cells [expr {$slack < -0.45 ? 2 : 1}]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin_name] -location $location \
+                -buffer_name hold$hold_index -net_name hold${hold_index}_net
+            incr hold_index
+        }
+        incr count
     }
-    lassign $line pin_name slack
-    set cells [expr {$slack < -0.45 ? 2 : 1}]
-    for {set cell 0} {$cell < $cells} {incr cell} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin_name] \
-            -buffer_name hold$hold_index -net_name hold${hold_index}_net
-        incr hold_index
-    }
-    incr link_count
+    close $links
+    return [list $count $skipped]
 }
-close $links
+lassign [delay_pins $::env(ECO_SCAN_LINKS) ""] link_count
 utl::report "Shift: $link_count chain links delayed"
+
+# ---------------------------------------------------------------------------
+# Register data pins that miss hold in capture
+# ---------------------------------------------------------------------------
+# eco_scan.tcl with ECO_SCAN_MODE=capture lists them (run 025: 14 key store word registers at -0.080 ns at fast);
+# a pin gets its delay cell only where the functional setup slack leaves room for one at slow
+if {[info exists ::env(ECO_CAPTURE_LINKS)]} {
+    lassign [delay_pins $::env(ECO_CAPTURE_LINKS) 1.5] capture_count capture_skipped
+    utl::report "Capture: $capture_count data pins delayed, $capture_skipped left for lack of setup slack"
+}
 
 # ---------------------------------------------------------------------------
 # Legal places for new and resized cells
@@ -100,7 +145,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
         continue
     }
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -143,6 +188,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -group_path_count 1 -format end
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 
 # ---------------------------------------------------------------------------

@@ -10,10 +10,13 @@
 # the rest over the macros (11,000 gcells of zero capacity, run 008). The channels are now 160 and 300 um wide, which
 # leaves room to hold back 0.3 of Metal2 and 0.25 of Metal3 for pin access in the bands. A region adjustment for the
 # channels alone reported more than the layer's full capacity, so none is used.
+# The horizontal layers' gcells at x = 461 um over the offset unit of share A overflowed at 0.25 on Metal3 and
+# 0.15 on Metal5 (three Metal3 gcells and one Metal5 gcell after 50 extra iterations, run 026's first global route);
+# 0.20 and 0.10 give them one track more each.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
