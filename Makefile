@@ -67,17 +67,25 @@ ECO_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef ECO_SCAN_LINKS=$(CURDIR)
 # under 0.12 ns of shift hold and at the capture-mode hold misses, grid clean-up; then a fresh global and detailed
 # route of every signal net in a session of its own. Its output takes the place of 5_route for the final stage.
 ECO_CAPTURE_LINKS = $(CURDIR)/$(OBJECTS)/eco_capture_links.txt
-.PHONY: eco eco-drive eco-clock
+ECO_SOURCE ?= 5_4_routed
+ECO_STEM   ?= 5_5
+.PHONY: eco eco-2 eco-drive eco-clock
 eco: $(SRAM_VIEWS)
-	$(ECO_ENV) ECO_SCAN_MARGIN=0.12 ECO_INPUT=5_4_routed \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_scan
-	$(ECO_ENV) ECO_SCAN_MODE=capture ECO_SCAN_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=5_4_routed \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_4_eco_capture
-	$(ECO_ENV) ECO_CAPTURE_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=5_4_routed ECO_OUTPUT=5_5_eco_placed \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	ECO_INPUT=5_5_eco_placed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
-		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=5_5_eco_wire
-	cp $(RESULTS)/5_5_eco_placed.sdc $(RESULTS)/5_route.sdc
+	$(ECO_ENV) ECO_SCAN_MARGIN=0.12 ECO_INPUT=$(ECO_SOURCE) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_scan
+	$(ECO_ENV) ECO_SCAN_MODE=capture ECO_SCAN_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=$(ECO_SOURCE) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_capture
+	$(ECO_ENV) ECO_CAPTURE_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=$(ECO_SOURCE) ECO_OUTPUT=$(ECO_STEM)_eco_placed \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco
+	ECO_INPUT=$(ECO_STEM)_eco_placed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
+		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_wire
+	cp $(RESULTS)/$(ECO_STEM)_eco_placed.sdc $(RESULTS)/5_route.sdc
+
+# Second round on the first round's routes, with the same sessions: the first round's new nets were timed with no
+# wire, and the fresh route moves every net; this round reads them all from the extraction
+eco-2: $(SRAM_VIEWS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_6_round1.odb
+	$(MAKE) eco ECO_SOURCE=5_6_round1 ECO_STEM=5_7
 
 # Trial rounds, not in the chain: drivers sized to their extracted loads (run 016; the ECO round now does this) and
 # the closing round below, whose detailed routes of changed nets did not converge on the repaired RTL's layout

@@ -5,7 +5,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] .. lib query.tcl]
 source [file join [file dirname [file normalize [info script]]] .. lib eco_lib.tcl]
-source [file join [file dirname [file normalize [info script]]] .. lib clock_sides.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -56,15 +55,6 @@ global_route -start_incremental
 # ---------------------------------------------------------------------------
 source [file join $eco_dir clock_fanout.tcl]
 
-# ---------------------------------------------------------------------------
-# Tree buffers across a macro from their registers
-# ---------------------------------------------------------------------------
-# Run 025 read 630 ps of clock slew at typical at 178 register clock pins (limit 150 ps). Each 16x tree buffer whose
-# loads lie across a macro, more than 200 um round its end, is moved to them or twinned for them (clock_sides.tcl,
-# as in the closing round); moved and new buffers are legalised with the other changes below
-set clock_side_changed [clock_sides_repair clock_side [eco_next_index clock_side] 8 200]
-utl::report "Clock sides: [dict size $clock_side_changed] nets changed"
-global_connect
 
 # ---------------------------------------------------------------------------
 # Drivers sized to their extracted loads

@@ -196,7 +196,7 @@ proc eco_report {title} {
 proc eco_next_index {prefix} {
     set next 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number]} {
+        if {[regexp "(?:^|/)${prefix}(\\d+)\$" [$inst getName] -> number]} {
             set next [expr {max($next, [scan $number %d] + 1)}]
         }
     }

@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # drive.tcl: drivers sized to their extracted loads
 # ---------------------------------------------------------------------------
-# Sourced by the ECO session once the routed extraction is read and the incremental global route is open. Every net
-# over its slew or capacitance limit on the extraction gets a strong driver: a buffer or inverter takes the 16x
+# Sourced by the ECO session once the routed extraction is read and the incremental global route is open. Every
+# signal net, and every clock gate's output net, over its slew or capacitance limit on the extraction gets a strong
+# driver: a buffer or inverter takes the 16x
 # size in place, and any other driver (gate, flip-flop, SRAM pin) gets a 16x buffer at its output pin, which takes
 # all the loads. A net over 550 fF is split: a second 16x buffer, at the centre of the loads right of the median,
 # takes those. The new buffers' nets have no wire in this session (EST-0027), so the sizes are chosen from the
@@ -13,6 +14,17 @@ set drive_dbu   [$drive_block getDbUnitsPerMicron]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators -digits 3
 set drive_report [sta::redirect_string_end]
+
+# Leaf pins of a net in one direction (the hierarchical pins of the kept modules left out)
+proc drive_leaf_pins {net direction} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+        if {![get_property $pin is_hierarchical]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
 
 set drive_drivers {}
 set drive_loads_pf {}
@@ -28,19 +40,41 @@ foreach line [split $drive_report "\n"] {
     if {$pin eq ""} {
         continue
     }
+    # The kept modules make the netlist hierarchical: the driver is the one leaf output pin on the net, and the
+    # database net is found from it, since a module-level net name is not the flat net's
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
         continue
     }
-    set db_net [$drive_block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
-        continue
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver [drive_leaf_pins $net output]
     if {[llength $driver] != 1} {
+        # A net that enters a kept module: its driver is found on the flat database net
+        set driver {}
+        set flat [[sta::sta_to_db_pin $pin] getNet]
+        if {$flat ne "NULL"} {
+            foreach iterm [$flat getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend driver [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+        }
+    }
+    if {[llength $driver] != 1 || [lindex $driver 0] eq ""} {
+        utl::report "Drive: [get_full_name $pin] left, [llength $driver] leaf drivers on its net"
         continue
     }
-    dict set drive_drivers [get_full_name $driver] [get_full_name $net]
+    set db_net [[sta::sta_to_db_pin $driver] getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    # Clock nets are the tree's, except a clock gate's output: in run 026's first ECO round the fresh route gave the
+    # offset unit's input gate (sg13g2_slgcp_1) 439 fF to its branch root, 1.9 ns of delay, and its registers came
+    # 1.38 ns after the mean at slow
+    if {[$db_net getSigType] eq "CLOCK"
+        && ![string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+    }
+    dict set drive_drivers [get_full_name $driver] 1
     if {$drive_section eq "capacitance"} {
         dict set drive_loads_pf [get_full_name $driver] [lindex $line 2]
     }
@@ -61,45 +95,45 @@ proc drive_pin_xy {iterm} {
 set drive_sized    0
 set drive_buffered 0
 set drive_split    0
-set drive_index    0
-while {[$drive_block findInst drive$drive_index] ne "NULL"} {
-    incr drive_index
-}
-dict for {driver_name net_name} $drive_drivers {
+set drive_index    [eco_next_index drive]
+dict for {driver_name unused} $drive_drivers {
     set driver [get_pins $driver_name]
     set inst   [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
     set load   [expr {[dict exists $drive_loads_pf $driver_name] ? [dict get $drive_loads_pf $driver_name] : 0.0}]
+    set db_driver [sta::sta_to_db_pin $driver]
 
     if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
         replace_cell $inst sg13g2_${kind}_16
+        set out_pin $driver
         incr drive_sized
     } else {
-        set location [drive_pin_xy [sta::sta_to_db_pin $driver]]
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -location $location \
+        set location [drive_pin_xy $db_driver]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $driver] -location $location \
             -buffer_name drive$drive_index -net_name drive${drive_index}_net
-        set net_name drive${drive_index}_net
+        # The new buffer is the one load left on the driver's net
+        set buffer_in [drive_leaf_pins [get_nets -of_objects $driver] input]
+        set out_pin ""
+        if {[llength $buffer_in] == 1} {
+            set out_pin [get_pins -of_objects [get_cells -of_objects $buffer_in] -filter "direction == output"]
+        }
         incr drive_index
         incr drive_buffered
     }
 
-    if {$load > 0.55} {
-        set db_net [$drive_block findNet $net_name]
+    if {$load > 0.55 && $out_pin ne ""} {
         set loads {}
-        foreach iterm [$db_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [drive_pin_xy $iterm] x y
-            lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+        foreach load_pin [drive_leaf_pins [get_nets -of_objects $out_pin] input] {
+            lassign [drive_pin_xy [sta::sta_to_db_pin $load_pin]] x y
+            lappend loads [list $x $y $load_pin]
         }
         set loads [lsort -real -index 0 $loads]
         set moved {}
         set sum_x 0.0
         set sum_y 0.0
         foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
-            lassign $entry x y load_inst load_pin
-            lappend moved [get_pins "[$load_inst getName]/$load_pin"]
+            lassign $entry x y load_pin
+            lappend moved $load_pin
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
