@@ -92,6 +92,49 @@ proc drive_pin_xy {iterm} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Branch roots far from their 1x drivers: on run 026's route the offset unit's input clock gate (sg13g2_slgcp_1)
+# drove its branch root 1.05 ns through 216 fF and the test clock multiplexer of group 3 (its sg13g2_inv_1 output)
+# 1.25 ns through 269 fF, within the slew limit, so that the offset unit's difference registers were clocked 1.5 ns
+# after its call registers (setup -3.89 ns on the extraction). Every clock gate and test clock multiplexer output
+# whose farthest load lies over 80 um away takes a strong driver at its pin as well.
+set drive_roots 0
+foreach db_net [$drive_block getNets] {
+    if {[$db_net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set root_driver ""
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root_driver $iterm
+        }
+    }
+    if {$root_driver eq ""} {
+        continue
+    }
+    set root_inst [$root_driver getInst]
+    if {![string match sg13g2_*lgcp_* [[$root_inst getMaster] getName]]
+        && ![string match *u_output_invert [$root_inst getName]]} {
+        continue
+    }
+    lassign [drive_pin_xy $root_driver] driver_x driver_y
+    set farthest 0.0
+    foreach iterm [$db_net getITerms] {
+        if {$iterm ne $root_driver} {
+            lassign [drive_pin_xy $iterm] x y
+            set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+    }
+    if {$farthest > 80.0} {
+        set name "[$root_inst getName]/[[$root_driver getMTerm] getName]"
+        if {![dict exists $drive_drivers $name]} {
+            dict set drive_drivers $name 1
+            incr drive_roots
+        }
+        utl::report [format "Drive: clock root %s, farthest load %.0f um" $name $farthest]
+    }
+}
+utl::report "Drive: $drive_roots clock roots added"
+
 set drive_sized    0
 set drive_buffered 0
 set drive_split    0
@@ -103,14 +146,32 @@ dict for {driver_name unused} $drive_drivers {
     set load   [expr {[dict exists $drive_loads_pf $driver_name] ? [dict get $drive_loads_pf $driver_name] : 0.0}]
     set db_driver [sta::sta_to_db_pin $driver]
 
-    if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
+    # The test clock multiplexers' output inverters carry the shift mode's group clocks and stay dont_touch
+    # (tree.tcl): they take a buffer at the pin instead of a new size
+    if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]
+        && ![string match *u_output_invert [get_full_name $inst]]} {
         replace_cell $inst sg13g2_${kind}_16
         set out_pin $driver
         incr drive_sized
     } else {
         set location [drive_pin_xy $db_driver]
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $driver] -location $location \
-            -buffer_name drive$drive_index -net_name drive${drive_index}_net
+        # A net that crosses a kept module's port can refuse a buffer after its driver (RSZ-3003, the BIST
+        # controller's clock gate on run 026): its leaf loads then take the buffer
+        if {[catch {insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $driver] -location $location \
+                        -buffer_name drive$drive_index -net_name drive${drive_index}_net} message]} {
+            set flat_loads {}
+            foreach iterm [[$db_driver getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend flat_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+            if {[llength $flat_loads] == 0 || [catch {insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $flat_loads \
+                    -location $location -buffer_name drive$drive_index -net_name drive${drive_index}_net} message]} {
+                utl::report "Drive: $driver_name left, no buffer: $message"
+                continue
+            }
+            utl::report "Drive: $driver_name buffered at its [llength $flat_loads] leaf loads"
+        }
         # The new buffer is the one load left on the driver's net
         set buffer_in [drive_leaf_pins [get_nets -of_objects $driver] input]
         set out_pin ""
