@@ -69,8 +69,11 @@ ECO_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_routed.spef ECO_SCAN_LINKS=$(CURDIR)
 ECO_CAPTURE_LINKS = $(CURDIR)/$(OBJECTS)/eco_capture_links.txt
 ECO_SOURCE ?= 5_4_routed
 ECO_STEM   ?= 5_5
-.PHONY: eco eco-2 eco-drive eco-clock
+.PHONY: eco eco-spot eco-2 eco-drive eco-clock
+ECO_WIRE_DRC = $(BUILD)/reports/$(ECO_STEM)_eco_wire_drc.rpt
+ECO_ANTENNA_DRC = $(BUILD)/reports/$(ECO_STEM)_eco_wire_antenna_drc.rpt
 eco: $(SRAM_VIEWS)
+	rm -f $(ECO_WIRE_DRC) $(ECO_ANTENNA_DRC)
 	$(ECO_ENV) ECO_SCAN_MARGIN=0.12 ECO_INPUT=$(ECO_SOURCE) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_scan
 	$(ECO_ENV) ECO_SCAN_MODE=capture ECO_SCAN_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=$(ECO_SOURCE) \
@@ -80,6 +83,41 @@ eco: $(SRAM_VIEWS)
 	ECO_INPUT=$(ECO_STEM)_eco_placed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
 		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_wire
 	cp $(RESULTS)/$(ECO_STEM)_eco_placed.sdc $(RESULTS)/5_route.sdc
+
+# The last detailed route's report of the ECO round: the antenna rounds' if they ran
+ECO_LAST_DRC = $$(if [ -f $(ECO_ANTENNA_DRC) ]; then echo $(ECO_ANTENNA_DRC); else echo $(ECO_WIRE_DRC); fi)
+
+# Trial, not in the chain: violations that the ECO round's last detailed route left are routed again, their nets'
+# wires taken out and the global-route capacity round them lowered (run 026: 182 at one SRAM corner; stopped at
+# 62 after five passes of about 7 minutes, and its work taken into make eco-final)
+eco-spot: $(SRAM_VIEWS)
+	report=$(ECO_WIRE_DRC); if [ -f $(ECO_ANTENNA_DRC) ]; then report=$(ECO_ANTENNA_DRC); fi; \
+	test -f $$report || { echo "eco-spot: no detailed-route report of the ECO round"; exit 1; }; \
+	if grep -q "violation type" $$report; then \
+		cp $(RESULTS)/5_route.odb $(RESULTS)/$(ECO_STEM)_eco_wired.odb && \
+		ECO_INPUT=$(ECO_STEM)_eco_wired ECO_OUTPUT=5_route ECO_DRC_REPORT=$(CURDIR)/$$report ECO_DROUTE_END_ITER=20 \
+			$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_spot.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_spot; \
+	else echo "eco-spot: $$report lists no violation"; fi
+
+# Last round on the ECO round's routes (run 026): the fresh route lengthened some nets past the drive step's
+# estimate, so drivers over a limit on its extraction are strengthened again, with hold, shift and capture-mode
+# delay cells at a margin of 0.05 ns and the port-register step; the changed nets and those of any violation left
+# by the ECO round's routes are routed into the kept routes (ECO_INCREMENTAL), without setup sizing
+FINAL_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_final.spef ECO_CHANGED=$(CURDIR)/$(OBJECTS)/eco_final_changed.txt \
+	ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_final_links.txt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.2 ECO_SCAN_MARGIN=0.05
+FINAL_CAPTURE_LINKS = $(CURDIR)/$(OBJECTS)/eco_final_capture_links.txt
+.PHONY: eco-final
+eco-final: $(SRAM_VIEWS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_6_final_input.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_6_final_input.sdc
+	$(FINAL_ENV) ECO_INPUT=5_6_final_input \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_final_scan
+	$(FINAL_ENV) ECO_SCAN_MODE=capture ECO_SCAN_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_final_capture
+	$(FINAL_ENV) ECO_CAPTURE_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input ECO_OUTPUT=5_route \
+		ECO_INCREMENTAL=1 ECO_SKIP_SETUP=1 ECO_DRC_REPORT=$(CURDIR)/$(ECO_LAST_DRC) \
+		ECO_DROUTE_END_ITER=12 ECO_ANTENNA_END_ITER=6 \
+		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_6_final
 
 # Second round on the first round's routes, with the same sessions: the first round's new nets were timed with no
 # wire, and the fresh route moves every net; this round reads them all from the extraction
@@ -387,6 +425,7 @@ signoff:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) eco
+	$(MAKE) eco-final
 	$(MAKE) finish
 	status=0; \
 	$(MAKE) views || status=1; \

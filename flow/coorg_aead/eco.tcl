@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] .. lib query.tcl]
 source [file join [file dirname [file normalize [info script]]] .. lib eco_lib.tcl]
+source [file join [file dirname [file normalize [info script]]] .. lib drc_report.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -46,6 +47,28 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# In the last ECO round (ECO_INCREMENTAL, make eco-final) the changed nets are routed into the kept routes, with
+# the resources of the fresh route's session, and the nets of any violation that the routes before it left
+# (ECO_DRC_REPORT) are taken out and routed again, the global-route capacity round them lowered
+set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
+set spot_nets {}
+if {$incremental} {
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.10
+    if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]
+        && ![catch {drc_report_nets_area $::env(ECO_DRC_REPORT)} spot]} {
+        lassign $spot spot_nets violations x_min y_min x_max y_max
+        utl::report [format "Spot: %d violations on %d nets within (%.1f, %.1f) - (%.1f, %.1f)" \
+            $violations [llength $spot_nets] $x_min $y_min $x_max $y_max]
+        set area [list [expr {$x_min - 20.0}] [expr {$y_min - 20.0}] [expr {$x_max + 20.0}] [expr {$y_max + 20.0}]]
+        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 0.6
+        }
+    }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 remove_fillers
 global_route -start_incremental
 
@@ -69,7 +92,11 @@ source [file join $eco_dir drive.tcl]
 # ---------------------------------------------------------------------------
 # Sizing and pin swaps only: they keep every net's routed extraction valid, where a buffering move makes a net that
 # the session would time with no wire
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+# The last round (ECO_SKIP_SETUP) leaves setup to the drive step: each resized cell opens every net on it to the
+# detailed route into the kept routes, which did not converge on 2,865 changed nets (run 025)
+if {![info exists ::env(ECO_SKIP_SETUP)] || !$::env(ECO_SKIP_SETUP)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # ---------------------------------------------------------------------------
@@ -169,6 +196,13 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
+foreach name $spot_nets {
+    set net [drc_report_db_net $block $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed_nets [$net getName] $net
+}
 utl::report "ECO: [dict size $changed_nets] nets to route again"
 
 global_route -end_incremental
@@ -181,25 +215,44 @@ report_tns
 report_checks -path_delay min -group_path_count 1 -format end
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 
-# ---------------------------------------------------------------------------
-# Every signal wire out; the next session routes the block afresh
-# ---------------------------------------------------------------------------
-# With only the changed nets' wires taken out, run 024's detailed route went from 22,615 violations to 13 in 16
-# passes of about 10 minutes each, then stayed at 1 to 3 for over 30 more and had not ended after six hours. With
-# every wire taken out and the guides kept (the incremental global route's for the changed nets, the routing
-# stage's for the rest) it went from 43,841 to 67 in 15 passes and was stopped (run 025). The routing stage's
-# fresh global route and detailed route of every net ended at 0 in 8 passes and 78 minutes, so the ECO's database
-# is written without signal wires and routed globally and in detail in a session of its own (eco_close_wire.tcl),
-# as the closing round does, and repairs antennas and places the fillers after it.
-set wired 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr wired
+if {$incremental} {
+    # -----------------------------------------------------------------------
+    # Detailed route of the changed nets into the kept routes, one antenna round, fillers
+    # -----------------------------------------------------------------------
+    set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1 \
+        -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+    detailed_route {*}$route_args
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antenna_drc.rpt -verbose 1 \
+            -droute_end_iter $::env(ECO_ANTENNA_END_ITER)
+        check_antennas
     }
-}
-utl::report "ECO: every signal wire taken out ($wired nets)"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+    write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+} else {
+    # ---------------------------------------------------------------------------
+    # Every signal wire out; the next session routes the block afresh
+    # ---------------------------------------------------------------------------
+    # With only the changed nets' wires taken out, run 024's detailed route went from 22,615 violations to 13 in 16
+    # passes of about 10 minutes each, then stayed at 1 to 3 for over 30 more and had not ended after six hours. With
+    # every wire taken out and the guides kept (the incremental global route's for the changed nets, the routing
+    # stage's for the rest) it went from 43,841 to 67 in 15 passes and was stopped (run 025). The routing stage's
+    # fresh global route and detailed route of every net ended at 0 in 8 passes and 78 minutes, so the ECO's database
+    # is written without signal wires and routed globally and in detail in a session of its own (eco_close_wire.tcl),
+    # as the closing round does, and repairs antennas and places the fillers after it.
+    set wired 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wired
+        }
+    }
+    utl::report "ECO: every signal wire taken out ($wired nets)"
 
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+    check_placement -verbose
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+    write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+}

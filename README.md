@@ -127,25 +127,31 @@ depart from the plan:
   register. func and capture hold the scan_clk port at 0, as the chip and the
   tester do; case analysis on the consensus gates' pins stopped OpenSTA's
   power analysis with a crash (runs 014, 015).
-- Timing closure runs as ECO rounds on the routed database (make eco,
-  eco-drive and eco-close), since the stages up to the first detailed route
-  take about three and a half hours (run 024: clock tree 30 minutes, route
-  stage 2 hours 47 minutes), and each full route about another hour. The first round (make eco) writes its database
-  without signal wires and routes every net globally and in detail afresh in a session of its own, since its detailed
-  route of the changed nets alone did not converge in six hours on run 024 (run 025). The closing round routes every signal net twice:
-  a fresh global and detailed route, then, after the port register change,
-  the tree buffers moved across the SRAMs and the drive, setup and hold
-  repairs on the extraction and a fresh global route, a full detailed route
-  again, since the router cannot start from wires of a database that was
-  extracted before it was written (run 017; the cause was found on run
-  020's databases: extract_parasitics re-encodes the router's wires in a
-  form that the router misreads). The repair session times the nets that
-  its new global route lengthens by that route (run 021), and times the
-  shift mode in a session of its own on a copy of its database. The trial
-  antenna round (make eco-antenna) routes only the nets it changes, in a
-  session read from DEF, and copies the routes back into the database; on
-  run 020's routes the router refused 83 nets' wires there too (run 020),
-  since its hold sessions write the database after their extraction.
+- Timing closure runs as one ECO round on the routed database (make eco),
+  since the stages up to the first detailed route take about an hour on 12
+  threads and each full route about another hour. The round times the
+  routed extraction at each corner with the sign-off command's capacitance
+  scale; strengthens every driver over a slew or capacitance limit, and every
+  clock gate and test clock multiplexer output far from its branch root, by
+  a 16x size or a 16x buffer at its pin; repairs setup by sizing and pin
+  swaps only, so that every repaired net keeps its extraction; repairs hold,
+  and puts delay cells at the chain links under 0.12 ns of shift hold and at
+  capture-mode hold misses. It then writes its database with no signal wire
+  and routes every net globally and in detail afresh in a session of its own
+  (flow/coorg_aead/eco_close_wire.tcl), with up to three antenna rounds,
+  since a detailed route of the changed nets alone on this block did not
+  converge in six hours (run 025), and the router misreads wires of a
+  database written after extract_parasitics. Violations that the last of
+  those routes leaves are routed again with the global-route capacity round
+  them lowered (make eco-spot, part of make eco; run 026).
+- Earlier ECO rounds stay in the tree as trials, outside the chain and CI:
+  the drive round (make eco-drive, run 016, at commit 8edaa13), the closing
+  round (make eco-close, run 020, at commit ce44ffb), the antenna round
+  (make eco-antenna, run 020, at commit 788fea1), the clock round (make
+  eco-clock, run 016, at commit c903fca) and a second ECO round on the
+  first's routes (make eco-2, not run to the end). The ECO round of make eco
+  does the drive round's work itself; the closing round's detailed routes of
+  changed nets did not converge on the repaired RTL's layout.
 - No published COLM0 test vector was available. COLM0 is checked against the
   project's reference model, whose COLM0 part rests on round trips,
   single-bit rejection and a second closed form of the masks.
@@ -166,9 +172,7 @@ depart from the plan:
     make unit           # unit benches (test_control_tb in Icarus with kit cell delays at three corners)
     make measure-startup   # start-up and slot release of every msg_len 0 to 1,000 (interface 4.4 and 5; runs/startup_sweep.txt)
     make synth floorplan place check-floorplan
-    make cts route eco eco-drive eco-close finish   # ECO rounds on the routed database (runs 014 to 020)
-    make eco-antenna    # trial antenna and hold round on 5_route, outside the chain and CI (run 020, at commit 788fea1)
-    make eco-clock      # trial clock round, outside the chain and CI (run 016, at commit c903fca)
+    make cts route eco finish   # clock tree, route, the ECO round on the routed database, GDS (run 026)
     make check-scan-enable     # every SCE pin on scan_en_q, and scan_en_q the AND of its three inputs
     make check-layout   # hold buffers, utilization, scan groups, gating, taps, clock slew, GDS layers
     make views          # GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode
