@@ -16,57 +16,54 @@ and below, and the three channels.
 
 ## Status
 
-The block is not signed off. After the RTL freeze (section 9.2 of the
-specification) the RTL took three repairs (commit 87c8b9b): a header taken
-on s_axis marks its key slot in use at once, so a key load can no longer
-change the key of a queued message; an OCB decryption compares its tag only
-after the received tag has been read; and OCB associated-data calls wait
-for the Ktop step, whose stretch loops a following result could cut short
-(a late nonce hung the block). The bench's test=late_beats fails on the RTL
-before them and passes after.
+The block is not signed off.
 
-The repaired RTL was laid out again from synthesis (run 024, flow inputs
-of commit bd3e42b) and taken through the first ECO round (make eco) and
-the final stage as run 025 (commit af2d81c; runs/025_eco_route.rst). The
-first ECO round's detailed route of the changed nets did not converge in
-six hours on this block, so the round now writes its database with no
-signal wire and routes every net globally and in detail afresh in a
-session of its own, which ended at 0 violations in six passes and about
-an hour, then two antenna rounds (3 nets left over the ratio). The drive
-round (eco-drive) and the closing round (eco-close) were not run on it:
-each has a detailed route of the changed nets like the one that did not
-converge, and together they take about five hours.
+The delivered block is run 025: the repaired RTL of commit 87c8b9b laid
+out with the flow of commit af2d81c, its GDS and hand-off views rebuilt by
+`make synth floorplan place cts route eco finish views` at that commit
+(runs/025_eco_route.rst; run 024's route stage took the inputs of commit
+bd3e42b, whose global route ran 30 extra iterations where af2d81c sets 50,
+and make signoff at af2d81c would also run eco-drive and eco-close, which
+run 025 did not). Its ECO round is
+not the make eco of the current commit: it sized its fanout buffers on
+nets it timed with no wire, and had no drive step and no port-register
+step. Its sign-off with --record (runs/signoff.csv) gave SIGNOFF FAIL, 23
+checks pass; antenna fails on 3 nets, drc failed only on a pending row
+that has since been removed, and slack, clocks, electrical and mutants are
+open (signoff/pending).
 
-On run 025's GDS the whole sign-off command with --record ran at
-commit af2d81c (74 minutes on 10 cores): SIGNOFF FAIL, 23 checks
-pass, slack, clocks, electrical and mutants are open under their pending
-rows, antenna fails on 3 nets and drc fails only on its stale pending row
-(no marker; the row is now removed). slack, electrical and antenna:
-setup -6.163 ns at slow through fanout buffers that the ECO session sized
-for no-wire loads (fanout*, sg13g2_buf_1 on 350 to 600 fF after the
-route), which is the job of the drive round, recovery -1.147 ns on the
-reset tree behind such a buffer, hold -0.158 ns at fast, capture hold
--0.080 ns, shift hold -0.384 ns (105 chain links), 135 slew and 92
-capacitance misses at slow and 3 antenna nets; clock slew is 630 ps at
-178 register clock pins and port skew 0.575 ns at slow. The drc markers of
-run 024a at the SRAM column edge were rail via stacks that the ECO
-session's grid script takes out, and run 025's GDS has none. The scan windows and scan_en waits of the scan
-description (sections 1.2 and 1.3), interface section 10 and the clk to
-lite_clk figures below come from run 025's layout (make test-timing).
+The flow of the current commit has no finished layout yet. Its run (run
+026, runs/026_eco_rounds.rst) ended the ECO round's fresh route with 182
+detailed-route violations at one SRAM corner after its antenna rounds,
+and the last ECO round (make eco-final), whose route into the kept routes
+cleared that corner, ended with 598 violations over the offset unit of
+share A. The GDS of the fresh route was judged only by a subset of the
+sign-off command (setup -4.885 ns at slow, 182 routing violations); no
+GDS of run 026 is handed off.
 
-Of the RTL before the repairs, the last recorded sign-off is run 020's at
-commit 474ffc7 (SIGNOFF OPEN, 24 checks pass), followed by runs 021 to 023.
-The closing round as committed was judged on them: against run 020, run 023
-closed functional hold at slow and typical and capture hold, and left setup
--1.307 ns (115 endpoints), shift hold -0.308 ns, 13 slew and 9 capacitance
-misses, clock slew 563 ps at 8 pins and 58 antenna nets
-(runs/023_shift_margin.rst). The causes that stay open: the final route
-makes some long nets longer than the repair session's estimate (setup,
-electrical); the shift-mode estimate misses by about 0.3 ns at the offset
-unit's chain links; the closing round repairs antennas on global routes,
-since the router refuses wires of a database written after
-extract_parasitics (DRT-1010); and the last clock pins over the slew limit
-sit on leaf nets round the congestion of the centre channel.
+Closed on run 025: crossings, constraints (sdc, exceptions, constrained),
+DRC with the kit's deck (no marker), LVS, equivalence, grid and taps,
+routing, placement, size, structure, IR drop, power, corners and
+parasitics, the bench on the RTL (12 runs) and on both netlists, coverage,
+the OCB and COLM0 rates, scan enable structure, scan groups and chains,
+and hold buffers. Open on run 025, each with its value in the table: setup
+at slow and typical, recovery at slow, hold in every mode, electrical limits,
+port skew and clock slew, 3 antenna nets, the shift simulation with the
+layout's delays at slow (11 of 16 chains) and fast (14 of 16), clk to
+lite_clk setup at slow, mutants (25 of 30), and first-order leakage in
+the S-box lanes' cross products (A1 below).
+
+Against run 020 (the RTL before the repairs, commit 474ffc7, SIGNOFF OPEN
+with 24 checks passing), the delivered block is worse in setup (-6.163
+against -1.186 ns), typical setup (-0.372 ns against none), recovery
+(-1.147 ns against none), capture hold (-0.080 against -0.0015 ns), port
+skew (0.575 ns over the 0.5 ns limit, against a pass), slew and
+capacitance misses (135 and 92 against 26 and 16) and clock slew (630 ps
+at 178 pins against 663 ps at 8); it is better in functional hold at slow
+(-0.139 against -0.722 ns), shift hold (-0.384 against -1.412 ns) and
+antenna nets (3 against 35). So timing closure as the requirements ask is
+not met, and the bar that a listed miss be no worse than run 020's is not
+met either.
 
 The table gives run 025's figures where they were measured, and earlier
 runs' where they were not; the source column says which.
@@ -141,15 +138,21 @@ depart from the plan:
   (flow/coorg_aead/eco_close_wire.tcl), with up to three antenna rounds,
   since a detailed route of the changed nets alone on this block did not
   converge in six hours (run 025), and the router misreads wires of a
-  database written after extract_parasitics. Violations that the last of
-  those routes leaves are routed again with the global-route capacity round
-  them lowered (make eco-spot, part of make eco; run 026).
+  database written after extract_parasitics. A last round on those routes
+  (make eco-final) reads their extraction, strengthens the drivers that the
+  fresh route gave more wire than the first round read, adds hold, shift and
+  capture delay cells at a 0.05 ns margin, sizes nothing for setup, and
+  routes the changed nets, and the nets of any violation that the fresh
+  route left, into the kept routes, with the global-route capacity round
+  those violations lowered. On run 026 that route did not converge (598
+  violations over the offset unit of share A after its antenna round).
 - Earlier ECO rounds stay in the tree as trials, outside the chain and CI:
   the drive round (make eco-drive, run 016, at commit 8edaa13), the closing
   round (make eco-close, run 020, at commit ce44ffb), the antenna round
   (make eco-antenna, run 020, at commit 788fea1), the clock round (make
   eco-clock, run 016, at commit c903fca) and a second ECO round on the
-  first's routes (make eco-2, not run to the end). The ECO round of make eco
+  first's routes (make eco-2, not run to the end) and the corner route of
+  make eco-spot (run 026, stopped; make eco-final does its work). The ECO round of make eco
   does the drive round's work itself; the closing round's detailed routes of
   changed nets did not converge on the repaired RTL's layout.
 - No published COLM0 test vector was available. COLM0 is checked against the
@@ -172,7 +175,7 @@ depart from the plan:
     make unit           # unit benches (test_control_tb in Icarus with kit cell delays at three corners)
     make measure-startup   # start-up and slot release of every msg_len 0 to 1,000 (interface 4.4 and 5; runs/startup_sweep.txt)
     make synth floorplan place check-floorplan
-    make cts route eco finish   # clock tree, route, the ECO round on the routed database, GDS (run 026)
+    make cts route eco eco-final finish   # clock tree, route, the ECO rounds on the routed database, GDS (run 026)
     make check-scan-enable     # every SCE pin on scan_en_q, and scan_en_q the AND of its three inputs
     make check-layout   # hold buffers, utilization, scan groups, gating, taps, clock slew, GDS layers
     make views          # GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode
