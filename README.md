@@ -59,14 +59,17 @@ against -1.186 ns), typical setup (-0.372 ns against none), recovery
 (-1.147 ns against none), capture hold (-0.080 against -0.0015 ns), port
 skew (0.575 ns over the 0.5 ns limit, against a pass), slew and
 capacitance misses (135 and 92 against 26 and 16) and clock slew (630 ps
-at 178 pins against 663 ps at 8); it is better in functional hold at slow
+at 178 pins against 663 ps at 8) and functional hold at fast (-0.158
+against -0.122 ns); it is better in functional hold at slow
 (-0.139 against -0.722 ns), shift hold (-0.384 against -1.412 ns) and
 antenna nets (3 against 35). So timing closure as the requirements ask is
 not met, and the bar that a listed miss be no worse than run 020's is not
 met either.
 
-The table gives run 025's figures where they were measured, and earlier
-runs' where they were not; the source column says which.
+The table gives run 025's figures (sign-off with --record at commit
+af2d81c) where they were measured, and earlier runs' where they were not;
+the source column says which. Run 026's figures above come from its
+sign-off subset at commit 9527b42.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
