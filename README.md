@@ -38,7 +38,8 @@ detailed-route violations at one SRAM corner after its antenna rounds,
 and the last ECO round (make eco-final), whose route into the kept routes
 cleared that corner, ended with 598 violations over the offset unit of
 share A. The GDS of the fresh route was judged only by a subset of the
-sign-off command (setup -4.885 ns at slow, 182 routing violations); no
+sign-off command (setup -4.885 ns at slow), and the router reported 182
+violations on it; no
 GDS of run 026 is handed off.
 
 Closed on run 025: crossings, constraints (sdc, exceptions, constrained),
