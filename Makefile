@@ -71,6 +71,19 @@ ECO_SOURCE ?= 5_4_routed
 ECO_STEM   ?= 5_5
 .PHONY: eco eco-spot eco-2 eco-drive eco-clock
 ECO_WIRE_DRC = $(BUILD)/reports/$(ECO_STEM)_eco_wire_drc.rpt
+# A fresh global and detailed route of every net of $(1) into 5_route, with antenna repair on the global routes and
+# up to three antenna rounds on the detailed wires; where a round leaves violations after a clean route, the
+# session stops and the last clean database is filled and taken (eco_fill.tcl)
+define ECO_WIRE
+	ECO_INPUT=$(1) ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
+		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=$(2)
+	if [ -f $(RESULTS)/5_route_fallback.txt ]; then \
+		cat $(RESULTS)/5_route_fallback.txt; \
+		ECO_INPUT=5_route_clean ECO_OUTPUT=5_route \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_fill.tcl RUN_LOG_NAME_STEM=$(2)_fill || exit 1; \
+	fi
+	test -f $(RESULTS)/5_route.odb
+endef
 ECO_ANTENNA_DRC = $(BUILD)/reports/$(ECO_STEM)_eco_wire_antenna_drc.rpt
 eco: $(SRAM_VIEWS)
 	rm -f $(ECO_WIRE_DRC) $(ECO_ANTENNA_DRC)
@@ -80,8 +93,7 @@ eco: $(SRAM_VIEWS)
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_capture
 	$(ECO_ENV) ECO_CAPTURE_LINKS=$(ECO_CAPTURE_LINKS) ECO_INPUT=$(ECO_SOURCE) ECO_OUTPUT=$(ECO_STEM)_eco_placed \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco
-	ECO_INPUT=$(ECO_STEM)_eco_placed ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
-		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_wire
+	$(call ECO_WIRE,$(ECO_STEM)_eco_placed,$(ECO_STEM)_eco_wire)
 	cp $(RESULTS)/$(ECO_STEM)_eco_placed.sdc $(RESULTS)/5_route.sdc
 
 # The last detailed route's report of the ECO round: the antenna rounds' if they ran
@@ -99,10 +111,11 @@ eco-spot: $(SRAM_VIEWS)
 			$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_spot.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_spot; \
 	else echo "eco-spot: $$report lists no violation"; fi
 
-# Last round on the ECO round's routes (run 026): the fresh route lengthened some nets past the drive step's
-# estimate, so drivers over a limit on its extraction are strengthened again, with hold, shift and capture-mode
-# delay cells at a margin of 0.05 ns and the port-register step; the changed nets and those of any violation left
-# by the ECO round's routes are routed into the kept routes (ECO_INCREMENTAL), without setup sizing
+# Last round on the ECO round's routes: the fresh route lengthens some nets past the drive step's estimate, so
+# drivers over a limit on its extraction are strengthened again, with hold, shift and capture-mode delay cells at a
+# margin of 0.05 ns and the port-register step, without setup sizing; then every net is routed afresh as in the ECO
+# round. Routing only the changed nets into the kept routes (run 026) ended with 598 violations over the offset unit
+# of share A.
 FINAL_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_final.spef ECO_CHANGED=$(CURDIR)/$(OBJECTS)/eco_final_changed.txt \
 	ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_final_links.txt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.2 ECO_SCAN_MARGIN=0.05
 FINAL_CAPTURE_LINKS = $(CURDIR)/$(OBJECTS)/eco_final_capture_links.txt
@@ -114,10 +127,10 @@ eco-final: $(SRAM_VIEWS)
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_final_scan
 	$(FINAL_ENV) ECO_SCAN_MODE=capture ECO_SCAN_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_final_capture
-	$(FINAL_ENV) ECO_CAPTURE_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input ECO_OUTPUT=5_route \
-		ECO_INCREMENTAL=1 ECO_SKIP_SETUP=1 ECO_DRC_REPORT=$(CURDIR)/$(ECO_LAST_DRC) \
-		ECO_DROUTE_END_ITER=12 ECO_ANTENNA_END_ITER=6 \
-		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_6_final
+	$(FINAL_ENV) ECO_CAPTURE_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input ECO_OUTPUT=5_6_final_placed \
+		ECO_SKIP_SETUP=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_6_final
+	$(call ECO_WIRE,5_6_final_placed,5_6_final_wire)
+	cp $(RESULTS)/5_6_final_placed.sdc $(RESULTS)/5_route.sdc
 
 # Second round on the first round's routes, with the same sessions: the first round's new nets were timed with no
 # wire, and the fresh route moves every net; this round reads them all from the extraction

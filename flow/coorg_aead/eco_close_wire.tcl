@@ -44,15 +44,22 @@ if {$wired > 0} {
 pin_access
 # As the routing stage (GLOBAL_ROUTE_ARGS): a few overflowing gcells are left to the detailed router
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_9_close_congestion.rpt -allow_congestion -verbose
+
+# In the ECO stage, antennas are first repaired on the global routes, as the routing stage does: without it, the fresh
+# detailed route of run 026's ECO round left 301 nets over the ratio, and the diodes that the rounds after it put
+# in beside u_rk_b0 left routing violations that grew from round to round (68, 130, 182). The margin of 10% allows
+# for detailed wires longer than their guides.
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    check_placement -verbose
+}
 utl::report [format "Hold buffers: %.2f%% of cell area" [hold_buffer_share]]
 
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------
-# The detailed router takes the fresh global routes once; the database is written as it stands, and antenna repair
-# with the port register change is the next session (eco_close_final.tcl), so that a failure there keeps the route.
-# The ECO stage bounds the passes (ECO_DROUTE_END_ITER), so that a route that does not converge still ends with
-# its database and its violation report
+# The detailed router takes the fresh global routes once. The ECO stage bounds the passes (ECO_DROUTE_END_ITER), so
+# that a route that does not converge still ends with its database and its violation report
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -drc_report_iter_step 5 -verbose 1]
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
     lappend route_args -droute_end_iter $::env(ECO_DROUTE_END_ITER)
@@ -61,8 +68,23 @@ set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 eco_detailed_route $route_args $route_log
 
 # In the ECO stage (ECO_ANTENNA_ROUNDS), antenna repair on the detailed wires follows, each round with a routing of
-# at most ECO_ANTENNA_END_ITER passes, and then the fillers
+# at most ECO_ANTENNA_END_ITER passes, and then the fillers. A round that leaves routing violations after a clean
+# route is not kept: the session stops there, and the last clean database (ECO_OUTPUT_clean.odb, written after the
+# detailed route and after each clean round) is filled and written as the output by eco_fill.tcl, which the
+# Makefile runs when the session leaves ECO_OUTPUT_fallback.txt. A route that was never clean goes through every
+# round, and its violations are the stage's result.
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+set clean_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_clean.odb
+set fallback $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_fallback.txt
+file delete -force $output $clean_db $fallback
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    set violations [detailed_route_num_drvs]
+    utl::report "Detailed route: $violations violations"
+    set clean_kept 0
+    if {$violations == 0} {
+        write_db $clean_db
+        set clean_kept 1
+    }
     set antenna_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antenna_drc.rpt -verbose 1 \
         -droute_end_iter $::env(ECO_ANTENNA_END_ITER)]
     set antenna_round 0
@@ -70,9 +92,26 @@ if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
         repair_antennas
         detailed_route {*}$antenna_args
         incr antenna_round
+        set violations [detailed_route_num_drvs]
+        utl::report "Antenna round $antenna_round: $violations routing violations"
+        if {$violations == 0} {
+            write_db $clean_db
+            set clean_kept 1
+        } elseif {$clean_kept} {
+            break
+        }
+    }
+    if {$violations > 0 && $clean_kept} {
+        set message "Antenna round $antenna_round left $violations routing violations: not kept, the last clean"
+        append message " database is [file tail $clean_db]"
+        set note [open $fallback w]
+        puts $note $message
+        close $note
+        utl::report $message
+        exit
     }
     check_antennas
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_db $output
