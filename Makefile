@@ -101,7 +101,7 @@ ECO_LAST_DRC = $$(if [ -f $(ECO_ANTENNA_DRC) ]; then echo $(ECO_ANTENNA_DRC); el
 
 # Trial, not in the chain: violations that the ECO round's last detailed route left are routed again, their nets'
 # wires taken out and the global-route capacity round them lowered (run 026: 182 at one SRAM corner; stopped at
-# 62 after five passes of about 7 minutes, and its work taken into make eco-final)
+# 62 after five passes of about 7 minutes)
 eco-spot: $(SRAM_VIEWS)
 	report=$(ECO_WIRE_DRC); if [ -f $(ECO_ANTENNA_DRC) ]; then report=$(ECO_ANTENNA_DRC); fi; \
 	test -f $$report || { echo "eco-spot: no detailed-route report of the ECO round"; exit 1; }; \

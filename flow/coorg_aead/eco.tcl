@@ -47,9 +47,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# In the last ECO round (ECO_INCREMENTAL, make eco-final) the changed nets are routed into the kept routes, with
-# the resources of the fresh route's session, and the nets of any violation that the routes before it left
-# (ECO_DRC_REPORT) are taken out and routed again, the global-route capacity round them lowered
+# With ECO_INCREMENTAL (not in the chain; make eco-final of run 026) the changed nets are routed into the kept routes,
+# with the resources of the fresh route's session, and the nets of any violation that the routes before it left
+# (ECO_DRC_REPORT) are taken out and routed again, the global-route capacity round them lowered; on run 026 that
+# route ended with 598 violations
 set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
 set spot_nets {}
 if {$incremental} {

@@ -139,24 +139,27 @@ depart from the plan:
   and puts delay cells at the chain links under 0.12 ns of shift hold and at
   capture-mode hold misses. It then writes its database with no signal wire
   and routes every net globally and in detail afresh in a session of its own
-  (flow/coorg_aead/eco_close_wire.tcl), with up to three antenna rounds,
-  since a detailed route of the changed nets alone on this block did not
-  converge in six hours (run 025), and the router misreads wires of a
-  database written after extract_parasitics. A last round on those routes
-  (make eco-final) reads their extraction, strengthens the drivers that the
-  fresh route gave more wire than the first round read, adds hold, shift and
+  (flow/coorg_aead/eco_close_wire.tcl), since a detailed route of the
+  changed nets alone on this block did not converge in six hours (run 025),
+  and the router misreads wires of a database written after
+  extract_parasitics. That session repairs antennas on the fresh global
+  routes before the detailed route, then runs up to three antenna rounds on
+  the detailed wires; a round that leaves routing violations after a clean
+  route is not kept, and the last clean database is filled and taken
+  (flow/coorg_aead/eco_fill.tcl). A last round on those routes (make
+  eco-final) reads their extraction, strengthens the drivers that the fresh
+  route gave more wire than the first round read, adds hold, shift and
   capture delay cells at a 0.05 ns margin, sizes nothing for setup, and
-  routes the changed nets, and the nets of any violation that the fresh
-  route left, into the kept routes, with the global-route capacity round
-  those violations lowered. On run 026 that route did not converge (598
-  violations over the offset unit of share A after its antenna round).
+  routes every net afresh in the same way. Routing only its changed nets
+  into the kept routes (run 026) ended with 598 violations over the offset
+  unit of share A.
 - Earlier ECO rounds stay in the tree as trials, outside the chain and CI:
   the drive round (make eco-drive, run 016, at commit 8edaa13), the closing
   round (make eco-close, run 020, at commit ce44ffb), the antenna round
   (make eco-antenna, run 020, at commit 788fea1), the clock round (make
   eco-clock, run 016, at commit c903fca) and a second ECO round on the
   first's routes (make eco-2, not run to the end) and the corner route of
-  make eco-spot (run 026, stopped; make eco-final does its work). The ECO round of make eco
+  make eco-spot (run 026, stopped). The ECO round of make eco
   does the drive round's work itself; the closing round's detailed routes of
   changed nets did not converge on the repaired RTL's layout.
 - No published COLM0 test vector was available. COLM0 is checked against the
