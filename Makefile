@@ -111,6 +111,7 @@ eco-spot: $(SRAM_VIEWS)
 			$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_spot.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_spot; \
 	else echo "eco-spot: $$report lists no violation"; fi
 
+# Trial, not in the chain: with its fresh route it has not been run on this block.
 # Last round on the ECO round's routes: the fresh route lengthens some nets past the drive step's estimate, so
 # drivers over a limit on its extraction are strengthened again, with hold, shift and capture-mode delay cells at a
 # margin of 0.05 ns and the port-register step, without setup sizing; then every net is routed afresh as in the ECO
@@ -438,7 +439,6 @@ signoff:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) eco
-	$(MAKE) eco-final
 	$(MAKE) finish
 	status=0; \
 	$(MAKE) views || status=1; \

@@ -147,7 +147,7 @@ depart from the plan:
   the detailed wires; a round that leaves routing violations after a clean
   route is not kept, and the last clean database is filled and taken
   (flow/coorg_aead/eco_fill.tcl). A last round on those routes (make
-  eco-final) reads their extraction, strengthens the drivers that the fresh
+  eco-final, a trial outside the chain, not yet run in this form) reads their extraction, strengthens the drivers that the fresh
   route gave more wire than the first round read, adds hold, shift and
   capture delay cells at a 0.05 ns margin, sizes nothing for setup, and
   routes every net afresh in the same way. Routing only its changed nets
@@ -182,7 +182,7 @@ depart from the plan:
     make unit           # unit benches (test_control_tb in Icarus with kit cell delays at three corners)
     make measure-startup   # start-up and slot release of every msg_len 0 to 1,000 (interface 4.4 and 5; runs/startup_sweep.txt)
     make synth floorplan place check-floorplan
-    make cts route eco eco-final finish   # clock tree, route, the ECO rounds on the routed database, GDS (run 026)
+    make cts route eco finish   # clock tree, route, the ECO round on the routed database, GDS (run 027)
     make check-scan-enable     # every SCE pin on scan_en_q, and scan_en_q the AND of its three inputs
     make check-layout   # hold buffers, utilization, scan groups, gating, taps, clock slew, GDS layers
     make views          # GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode
