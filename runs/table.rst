@@ -41,4 +41,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 024a  024_repaired_rtl.rst     sign-off       -6.355    -707.0     -0.594     -          40 deck    1,294,807 std  run 024's route stage to GDS; recorded, SIGNOFF FAIL (drc at SRAM edge, antenna row)
 025   025_eco_route.rst        sign-off       -6.163    -2256      -0.384     0          0 deck     1,317,260 std  first ECO round, routed afresh; drive and closing rounds not run; SIGNOFF FAIL (antenna 3 nets, drc row)
 026   026_eco_rounds.rst       sign-off part  -4.885    -465.3     -0.486     0          182 router -              ECO round routed afresh (subset on its GDS); last round into kept routes left 598 violations; not handed off
+027   027_eco_antennas.rst     sign-off       -3.549    -479.9     -0.513     0          0 deck     1,361,228 std  ECO round routed afresh, antennas repaired on global routes first; recorded, SIGNOFF FAIL (antenna row only)
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================

@@ -7,101 +7,93 @@ first-order domain-oriented masking, with eight masked tower-field S-box
 lanes, four blocks in flight, a Trivium keystream reseeded from the chip's
 TRNG, full scan in four staggered shift groups and memory BIST.
 
-![Routed layout, run 025](doc/layout.png)
+![Routed layout, run 027](doc/layout.png)
 
-The picture shows the GDS of run 025 (the repaired RTL after the first ECO
-round, routed afresh): the two SRAM columns with their Metal5 grids, band D
-of round datapath cells between the round-key rows, the share bands above
-and below, and the three channels.
+The picture shows the GDS of run 027 (the repaired RTL after the ECO round,
+routed afresh): the two SRAM columns with their Metal5 grids, band D of
+round datapath cells between the round-key rows, the share bands above and
+below, and the three channels.
 
 ## Status
 
 The block is not signed off.
 
-The delivered block is run 025: the repaired RTL of commit 87c8b9b laid
-out with the flow of commit af2d81c, its GDS and hand-off views rebuilt by
-`make synth floorplan place cts route eco finish views` at that commit
-(runs/025_eco_route.rst; run 024's route stage took the inputs of commit
-bd3e42b, whose global route ran 30 extra iterations where af2d81c sets 50,
-and make signoff at af2d81c would also run eco-drive and eco-close, which
-run 025 did not). Its ECO round is
-not the make eco of the current commit: it sized its fanout buffers on
-nets it timed with no wire, and had no drive step and no port-register
-step. Its sign-off with --record (runs/signoff.csv) gave SIGNOFF FAIL, 23
-checks pass; antenna fails on 3 nets, drc failed only on a pending row
-that has since been removed, and slack, clocks, electrical and mutants are
-open (signoff/pending).
+The delivered block is run 027 (runs/027_eco_antennas.rst): the
+repaired RTL of commit 87c8b9b laid out by make signoff's chain at commit
+c98b343 (make synth floorplan place cts route eco finish), whose ECO
+round repairs antennas on its fresh global routes before the detailed
+route and keeps only antenna rounds that leave the route clean. Its
+sign-off with --record (runs/signoff.csv) gave SIGNOFF FAIL, 24 checks
+pass: antenna failed only on its pending row (no net is over the ratio any
+more), which has since been removed; slack, clocks, electrical and mutants
+are open, each under its row in signoff/pending, whose figures were brought
+to run 027. No run of the command has been made since those pending
+changes.
 
-The flow of the current commit has no finished layout yet. Its run (run
-026, runs/026_eco_rounds.rst) ended the ECO round's fresh route with 182
-detailed-route violations at one SRAM corner after its antenna rounds,
-and the last ECO round (make eco-final), whose route into the kept routes
-cleared that corner, ended with 598 violations over the offset unit of
-share A. The GDS of the fresh route was judged only by a subset of the
-sign-off command (setup -4.885 ns at slow), and the router reported 182
-violations on it; no
-GDS of run 026 is handed off.
-
-Closed on run 025: crossings, constraints (sdc, exceptions, constrained),
-DRC with the kit's deck (no marker), LVS, equivalence, grid and taps,
-routing, placement, size, structure, IR drop, power, corners and
-parasitics, the bench on the RTL (12 runs) and on both netlists, coverage,
-the OCB and COLM0 rates, scan enable structure, scan groups and chains,
-and hold buffers. Open on run 025, each with its value in the table: setup
-at slow and typical, recovery at slow, hold in every mode, electrical limits,
-port skew and clock slew, 3 antenna nets, the shift simulation with the
-layout's delays at slow (11 of 16 chains) and fast (14 of 16), clk to
-lite_clk setup at slow, mutants (25 of 30), and first-order leakage in
-the S-box lanes' cross products (A1 below).
+Closed on run 027: routing (no overflow, no violation, no open or short),
+antenna (no net over the ratio), DRC with the kit's deck (no marker;
+density not checked by the command), LVS, crossings, constraints (sdc,
+exceptions, constrained), equivalence, grid and taps, placement, size,
+structure, IR drop, power, corners and parasitics, the bench on the RTL and
+on both netlists, coverage, the OCB and COLM0 rates, scan enable structure,
+scan groups and chains, and hold buffers. Open on run 027, each with its
+value in the table and in signoff/pending: setup at slow (-3.549 ns),
+recovery at slow, hold in every mode and corner, electrical limits, port
+skew and clock slew, the shift simulation with the layout's delays,
+mutants (25 of 30), and first-order leakage in the S-box lanes' cross
+products (A1 below). The last ECO round that would read the fresh route's
+extraction (make eco-final) is a trial outside the chain and was not run.
 
 Against run 020 (the RTL before the repairs, commit 474ffc7, SIGNOFF OPEN
-with 24 checks passing), the delivered block is worse in setup (-6.163
-against -1.186 ns), typical setup (-0.372 ns against none), recovery
-(-1.147 ns against none), capture hold (-0.080 against -0.0015 ns), port
-skew (0.575 ns over the 0.5 ns limit, against a pass), slew and
-capacitance misses (135 and 92 against 26 and 16) and clock slew (630 ps
-at 178 pins against 663 ps at 8) and functional hold at fast (-0.158
-against -0.122 ns); it is better in functional hold at slow
-(-0.139 against -0.722 ns), shift hold (-0.384 against -1.412 ns) and
-antenna nets (3 against 35). So timing closure as the requirements ask is
-not met, and the bar that a listed miss be no worse than run 020's is not
-met either.
+with 24 checks passing), the delivered block is worse in setup (-3.549
+against -1.186 ns), recovery (-0.176 ns against none), typical and fast
+functional hold (-0.274 and -0.213 ns against -0.122 ns at fast), capture
+hold (-0.389 ns at slow against -0.0015 ns), port skew (0.757 ns over the
+0.5 ns limit, against a pass), slew and capacitance misses (66 and 51
+against 26 and 16) and clock slew (653 ps at 219 pins against 663 ps at
+8); it is better in functional hold at slow (-0.513 against -0.722 ns),
+shift hold (-0.253 against -1.412 ns) and antenna nets (none against 35).
+So timing closure as the requirements ask is not met, and the bar that a
+listed miss be no worse than run 020's is not met either.
 
-The table gives run 025's figures (sign-off with --record at commit
-af2d81c) where they were measured, and earlier runs' where they were not;
-the source column says which. Run 026's figures above come from its
-sign-off subset at commit 9527b42.
+The table gives run 027's figures (sign-off with --record, make
+check-layout, make views and make test-timing at commit c98b343) where
+they were measured, and earlier runs' where they were not; the source
+column says which. The figures of the scan description 1.2 and 1.3,
+interface 10 and integration notes 2 come from run 025's layout and have
+not been brought to run 027's; run 027's make test-timing output is in
+its record.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -6.163 ns (1,639 endpoints, TNS -2,256 ns; first ECO round only, fanout buffers sized for no-wire loads), typical -0.372 ns; recovery -1.147 ns (2,398 endpoints); hold -0.139 ns at slow, -0.158 ns at fast (34 endpoints); open | run 025, sign-off slack |
-| Capture and shift | setup and hold met at slow and fast | capture setup -6.163 ns at slow, capture hold -0.080 ns at fast (14 endpoints); shift hold -0.384 ns at slow (105 chain links); open | run 025, sign-off slack |
-| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 135 slew and 92 capacitance misses at slow, worst slew 5.51 ns, worst load 604 fF on an sg13g2_buf_1 fanout buffer of the ECO session; open | run 025, sign-off electrical |
+| Core clock, func, slow corner | 7.3 ns, setup and hold met | setup -3.549 ns (1,088 endpoints, TNS -479.9 ns); recovery -0.176 ns (25 endpoints); hold -0.513 ns at slow (237 endpoints), -0.274 ns at typical, -0.213 ns at fast (285 endpoints); open | run 027, sign-off slack |
+| Capture and shift | setup and hold met at slow and fast | capture setup -3.549 ns at slow; capture hold -0.389 ns at slow, -0.141 ns at fast (100 endpoints); shift hold -0.177 ns at slow, -0.253 ns at fast (28 chain links); open | run 027, sign-off slack |
+| Electrical limits | Liberty and SDC limits, a buffer at each switching port | 66 slew and 51 capacitance misses at slow, worst slew 4.464 ns (u_offset_a/_10689_/A), worst load 504.8 fF on a flip-flop output; SRAM pin slew up to 0.725 ns at typical; open | run 027, sign-off electrical |
 | Clock tree, slow corner | balanced registers, SRAMs 1.0 to 1.2 ns early | register groups within 4.60 to 4.80 ns, SRAM lead 1.093 ns | run 011 |
-| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.575 ns at slow (15 of 343 port registers over; the closing round's port register step not run); slew 630 ps at typical at 178 register clock pins; open | run 025, sign-off clocks |
-| Crossings | every crossing listed with its scheme | pass | run 025, sign-off crossings |
-| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 025 |
-| Routing | no overflow, no violation, no open or short, antenna rules | fresh global route of the ECO round without overflow, detailed route 0 violations, sign-off routing pass; antenna: 3 nets over the ratio (617, 312 and 214 against 200), sign-off antenna fails | run 025, sign-off routing and antenna |
-| DRC | the kit's deck, main and extra rules | pass (no marker; the item fails only on its stale pending row, now removed; density not checked by the command) | run 025, sign-off drc |
-| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 025, sign-off lvs |
-| Equivalence | final netlist equal to the synthesized one | pass | run 025, sign-off equiv |
-| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 025, sign-off grid and make check-layout |
+| Clock quality | port skew 0.5 ns, clock slew 150 ps | port skew 0.757 ns at slow (43 of 343 port registers over); slew 653 ps at typical at 219 register clock pins; open | run 027, sign-off clocks |
+| Crossings | every crossing listed with its scheme | pass | run 027, sign-off crossings |
+| Constraints | reasons, no blanket, nothing unconstrained | exceptions, sdc and constrained pass | run 027 |
+| Routing | no overflow, no violation, no open or short, antenna rules | fresh global route of the ECO round without overflow, detailed route 0 violations after each of its three antenna rounds, sign-off routing pass; no net over the antenna ratio, sign-off antenna passes | run 027, sign-off routing and antenna |
+| DRC | the kit's deck, main and extra rules | pass (no marker; density not checked by the command) | run 027, sign-off drc |
+| LVS | every pin on its net | pass (the kit's SRAMs as black boxes) | run 027, sign-off lvs |
+| Equivalence | final netlist equal to the synthesized one | pass | run 027, sign-off equiv |
+| Grid and taps | every supply pin connected, five taps per rail | sign-off grid pass; five TopMetal1 pins per rail | run 027, sign-off grid and make check-layout |
 | OCB rate, 8 lanes | 20 cycles per block | 20.000 | bench test=workload_ocb |
 | COLM0 rate, 8 lanes | 40 cycles per block | 40.000 | bench test=workload_colm |
-| Cells | about 31,000, at most 62,000 | 56,071 synthesized; sign-off size pass | run 024, run 025 |
-| Utilization | 56% | 55.9% outline, 64.8% final with tree, repairs and taps | run 025, make check-layout |
-| Scan groups and chains | four quarters, 16 chains within 5% | 2,281, 2,281, 2,281 and 2,280 per group, 16 chains of 570 to 571 | run 025, make check-layout |
-| Scan shift simulation | every chain of the final netlist | with the layout's delays at slow, 11 of 16 (chains 0, 1, 8, 10 and 15 lose bits in flush, load and unload, where shift hold misses); at fast 14 of 16 (chains 0 and 15); open | run 025, make test-timing |
-| Scan tester times | scan_in and scan_out windows per group, waits round scan_en | windows and waits at slow and fast in the scan description 1.2 and 1.3 | run 025, make test-timing |
-| clk to lite_clk skew | lite_clk within 0.45 ns of clk either way (integration notes 2) | hold uncertainty of 0.5 ns on the transfers; allowed skew at fast 0.520 ns late, 0.542 ns early; at slow a clk to lite_clk setup miss of -0.172 ns (u_register_file.control[1]), open | run 025, make test-timing |
-| Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 025, make check-scan-enable |
-| Hold buffers | under 8% of cell area, func and shift together | 2.40% | run 025, make check-layout |
+| Cells | about 31,000, at most 62,000 | 56,071 synthesized; sign-off size pass | run 024, run 027 |
+| Utilization | 56% | 55.9% outline, 66.1% final with tree, repairs, diodes and taps | run 027, make check-layout |
+| Scan groups and chains | four quarters, 16 chains within 5% | 2,281, 2,281, 2,281 and 2,280 per group, 16 chains of 570 to 571 | run 027, make check-layout |
+| Scan shift simulation | every chain of the final netlist | with the layout's delays at slow, 12 of 16 (chains 0, 4, 10 and 15 lose bits in flush, load and unload, where shift hold misses); at fast 13 of 16 (chains 4, 10 and 15); open | run 027, make test-timing |
+| Scan tester times | scan_in and scan_out windows per group, waits round scan_en | windows and waits at slow and fast in the scan description 1.2 and 1.3 (run 025); run 027's in its record | run 025 and run 027, make test-timing |
+| clk to lite_clk skew | lite_clk within 0.45 ns of clk either way (integration notes 2) | allowed skew at fast 0.426 ns late, 0.694 ns early; at slow 0.703 ns late, and lite_clk earlier than clk misses setup by 0.185 ns; open (the notes give run 025's figures) | run 027, make test-timing |
+| Scan enable structure | every SCE pin on scan_en_q | pass (9,289 pins, one SRAM clock gate tied low by design) | run 027, make check-scan-enable |
+| Hold buffers | under 8% of cell area, func and shift together | 5.00% (4,169 hold buffers and delay cells of func, capture and shift repair) | run 027, make check-layout |
 | Static IR drop | 1.6% at 1.0 times each workload | OCB workload 0.69% at 115.2 mW (run 025); shift workload 0.53% at 104 mW (run 014, a run of power and ir alone) | sign-off power and ir |
 | Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | run 025, sign-off bench |
 | Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 025, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 025, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control; open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 025, sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 5.921 ns slow, 2.404 ns fast | `make views`, run 025 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control (run 025); open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 027, sign-off mutants |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 5.430 ns slow, 2.279 ns fast | `make views`, run 027 |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
 depart from the plan:
@@ -130,13 +122,13 @@ depart from the plan:
   power analysis with a crash (runs 014, 015).
 - Timing closure runs as one ECO round on the routed database (make eco),
   since the stages up to the first detailed route take about an hour on 12
-  threads and each full route about another hour. The round times the
-  routed extraction at each corner with the sign-off command's capacitance
-  scale; strengthens every driver over a slew or capacitance limit, and every
-  clock gate and test clock multiplexer output far from its branch root, by
-  a 16x size or a 16x buffer at its pin; repairs setup by sizing and pin
-  swaps only, so that every repaired net keeps its extraction; repairs hold,
-  and puts delay cells at the chain links under 0.12 ns of shift hold and at
+  threads and each full route about another hour. The round times the routed
+  extraction at each corner with the sign-off command's capacitance scale;
+  strengthens every driver over a slew or capacitance limit, and every clock
+  gate and test clock multiplexer output far from its branch root, by a 16x
+  size or a 16x buffer at its pin; repairs setup by sizing and pin swaps
+  only, so that every repaired net keeps its extraction; repairs hold, and
+  puts delay cells at the chain links under 0.12 ns of shift hold and at
   capture-mode hold misses. It then writes its database with no signal wire
   and routes every net globally and in detail afresh in a session of its own
   (flow/coorg_aead/eco_close_wire.tcl), since a detailed route of the
@@ -147,12 +139,12 @@ depart from the plan:
   the detailed wires; a round that leaves routing violations after a clean
   route is not kept, and the last clean database is filled and taken
   (flow/coorg_aead/eco_fill.tcl). A last round on those routes (make
-  eco-final, a trial outside the chain, not yet run in this form) reads their extraction, strengthens the drivers that the fresh
-  route gave more wire than the first round read, adds hold, shift and
-  capture delay cells at a 0.05 ns margin, sizes nothing for setup, and
-  routes every net afresh in the same way. Routing only its changed nets
-  into the kept routes (run 026) ended with 598 violations over the offset
-  unit of share A.
+  eco-final, a trial outside the chain, not yet run in this form) reads their
+  extraction, strengthens the drivers that the fresh route gave more wire
+  than the first round read, adds hold, shift and capture delay cells at a
+  0.05 ns margin, sizes nothing for setup, and routes every net afresh in
+  the same way. Routing only its changed nets into the kept routes (run 026)
+  ended with 598 violations over the offset unit of share A.
 - Earlier ECO rounds stay in the tree as trials, outside the chain and CI:
   the drive round (make eco-drive, run 016, at commit 8edaa13), the closing
   round (make eco-close, run 020, at commit ce44ffb), the antenna round
