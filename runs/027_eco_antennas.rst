@@ -138,8 +138,10 @@ electrical  open    66 slew and 51 capacitance misses at slow, worst slew
 clocks      open    port skew 0.757 ns at slow in func (43 of 343 port
                     registers, latest u_key_store.offered_slot[2]); clock
                     slew 653 ps at typical at 219 register clock pins
-mutants     open    25 of 30 caught (83%, bar 85%)
-antenna     pass    no net over the ratio (failed only on the stale row)
+mutants     open    25 of 30 caught (83%, bar 85%); control 17 of 20 passes
+antenna     pass    no net over the ratio (failed only on the stale row;
+                    signoff run --only antenna,mutants after the row's
+                    removal: PASS)
 routing     pass    6 of 6
 drc         pass    3 of 3, no marker
 lvs         pass    11 of 11

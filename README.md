@@ -27,8 +27,9 @@ sign-off with --record (runs/signoff.csv) gave SIGNOFF FAIL, 24 checks
 pass: antenna failed only on its pending row (no net is over the ratio any
 more), which has since been removed; slack, clocks, electrical and mutants
 are open, each under its row in signoff/pending, whose figures were brought
-to run 027. No run of the command has been made since those pending
-changes.
+to run 027. With the antenna row removed, signoff run --only
+antenna,mutants on the same GDS gave antenna PASS and mutants open (the
+other checks have not been run again since the pending changes).
 
 Closed on run 027: routing (no overflow, no violation, no open or short),
 antenna (no net over the ratio), DRC with the kit's deck (no marker;
@@ -92,7 +93,7 @@ its record.
 | Bench on RTL | 12 runs pass | 12 of 12, test=late_beats among them | run 025, sign-off bench |
 | Bench on the netlists | every run passes | synthesized and final, every run from every start, test=late_beats among them | run 025, sign-off gatesim |
 | Coverage | 90% lines and branches | lines 99.4%, branches 99.0% | run 025, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control (run 025); open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 027, sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (with the bench's stuck-cell BIST passes), 17 of 20 control; open. Unit benches catch three of the five survivors, which the sign-off bench cannot reach (signoff/pending) | run 027, sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; clk to m_axis_tvalid 5.430 ns slow, 2.279 ns fast | `make views`, run 027 |
 
 Open items and their reasons are listed in signoff/pending. Decisions that
