@@ -122,8 +122,9 @@ depart from the plan:
   tester do; case analysis on the consensus gates' pins stopped OpenSTA's
   power analysis with a crash (runs 014, 015).
 - Timing closure runs as one ECO round on the routed database (make eco),
-  since the stages up to the first detailed route take about an hour on 12
-  threads and each full route about another hour. The round times the routed
+  since the stages up to the first detailed route take about two and a
+  half hours at the chain's thread counts (run 027) and each full route of
+  the ECO round about another two. The round times the routed
   extraction at each corner with the sign-off command's capacitance scale;
   strengthens every driver over a slew or capacitance limit, and every clock
   gate and test clock multiplexer output far from its branch root, by a 16x
