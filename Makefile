@@ -75,7 +75,7 @@ ECO_WIRE_DRC = $(BUILD)/reports/$(ECO_STEM)_eco_wire_drc.rpt
 # up to three antenna rounds on the detailed wires; where a round leaves violations after a clean route, the
 # session stops and the last clean database is filled and taken (eco_fill.tcl)
 define ECO_WIRE
-	ECO_INPUT=$(1) ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
+	$(3) ECO_INPUT=$(1) ECO_OUTPUT=5_route ECO_DROUTE_END_ITER=20 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_END_ITER=8 \
 		$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_close_wire.tcl RUN_LOG_NAME_STEM=$(2)
 	if [ -f $(RESULTS)/5_route_fallback.txt ]; then \
 		cat $(RESULTS)/5_route_fallback.txt; \
@@ -111,26 +111,33 @@ eco-spot: $(SRAM_VIEWS)
 			$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_spot.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_eco_spot; \
 	else echo "eco-spot: $$report lists no violation"; fi
 
-# Trial, not in the chain: with its fresh route it has not been run on this block.
-# Last round on the ECO round's routes: the fresh route lengthens some nets past the drive step's estimate, so
-# drivers over a limit on its extraction are strengthened again, with hold, shift and capture-mode delay cells at a
-# margin of 0.05 ns and the port-register step, without setup sizing; then every net is routed afresh as in the ECO
-# round. Routing only the changed nets into the kept routes (run 026) ended with 598 violations over the offset unit
-# of share A.
+# Last round on the ECO round's routes. The fresh route lengthens nets past what the ECO round's drive step read
+# (run 027: a nand3_1 drove 331 fF at slow), so this round reads the fresh route's extraction: the port registers'
+# clock arrivals behind the ECO round's clock gate buffers, drivers over a slew or capacitance limit, setup sizing,
+# hold, and shift and capture-mode delay cells at a margin of 0.05 ns (eco-final-repair, with the port-register step
+# reaching the delay cells inside the kept modules, ECO_SKEW_SWAP in port_skew.tcl); then every net is routed
+# afresh, with drive, setup and functional hold repaired on the fresh global routes before the detailed route
+# (ECO_GRT_REPAIR in eco_close_wire.tcl), so that the detailed wires follow routes that the repair has read.
 FINAL_ENV = ECO_SPEF=$(CURDIR)/$(OBJECTS)/eco_final.spef ECO_CHANGED=$(CURDIR)/$(OBJECTS)/eco_final_changed.txt \
 	ECO_SCAN_LINKS=$(CURDIR)/$(OBJECTS)/eco_final_links.txt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.2 ECO_SCAN_MARGIN=0.05
 FINAL_CAPTURE_LINKS = $(CURDIR)/$(OBJECTS)/eco_final_capture_links.txt
-.PHONY: eco-final
-eco-final: $(SRAM_VIEWS)
+.PHONY: eco-final eco-final-repair eco-final-wire
+eco-final:
+	$(MAKE) eco-final-repair
+	$(MAKE) eco-final-wire
+
+eco-final-repair: $(SRAM_VIEWS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_6_final_input.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_6_final_input.sdc
 	$(FINAL_ENV) ECO_INPUT=5_6_final_input \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_final_scan
 	$(FINAL_ENV) ECO_SCAN_MODE=capture ECO_SCAN_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_final_capture
-	$(FINAL_ENV) ECO_CAPTURE_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input ECO_OUTPUT=5_6_final_placed \
-		ECO_SKIP_SETUP=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_6_final
-	$(call ECO_WIRE,5_6_final_placed,5_6_final_wire)
+	$(FINAL_ENV) ECO_CAPTURE_LINKS=$(FINAL_CAPTURE_LINKS) ECO_INPUT=5_6_final_input ECO_OUTPUT=5_6_final_placed ECO_SKEW_SWAP=1 \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_6_final
+
+eco-final-wire: $(SRAM_VIEWS)
+	$(call ECO_WIRE,5_6_final_placed,5_6_final_wire,ECO_GRT_REPAIR=1 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.05)
 	cp $(RESULTS)/5_6_final_placed.sdc $(RESULTS)/5_route.sdc
 
 # Second round on the first round's routes, with the same sessions: the first round's new nets were timed with no
@@ -439,6 +446,7 @@ signoff:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) eco
+	$(MAKE) eco-final
 	$(MAKE) finish
 	status=0; \
 	$(MAKE) views || status=1; \

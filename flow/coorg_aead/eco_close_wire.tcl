@@ -45,6 +45,42 @@ pin_access
 # As the routing stage (GLOBAL_ROUTE_ARGS): a few overflowing gcells are left to the detailed router
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_9_close_congestion.rpt -allow_congestion -verbose
 
+# ---------------------------------------------------------------------------
+# Repair on the fresh global routes (ECO_GRT_REPAIR: the last ECO round, make eco-final-wire)
+# ---------------------------------------------------------------------------
+# The sessions before this one read the extraction of the routes that this session replaces, and the fresh routes
+# differ from them: run 027's nand3_1 u_offset_a/_10688_ drove 331 fF at slow after its fresh route. Drive, setup and
+# functional hold are therefore repaired here on the global routes that the detailed router then follows, as the
+# routing stage does. Buffer removal is left out, so that the delay cells of the scan and capture-mode repairs stay.
+# Margins: slew and capacitance 20%, setup ECO_SETUP_MARGIN, hold ECO_HOLD_MARGIN, for the sign-off extraction's
+# capacitance above the global-route estimate.
+proc grt_report {title} {
+    utl::report "Global routes: $title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+proc grt_legalize {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+    estimate_parasitics -global_routing
+}
+if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    estimate_parasitics -global_routing
+    grt_report "before repair"
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    grt_legalize $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_congestion_design.rpt
+    grt_report "after drive repair"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    grt_legalize $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_congestion_timing.rpt
+    grt_report "after setup and hold repair"
+    check_placement -verbose
+}
+
 # In the ECO stage, antennas are first repaired on the global routes, as the routing stage does: without it, the fresh
 # detailed route of run 026's ECO round left 301 nets over the ratio, and the diodes that the rounds after it put
 # in beside u_rk_b0 left routing violations that grew from round to round (68, 130, 182). The margin of 10% allows

@@ -9,6 +9,16 @@
 # target, provided that its earliest stays inside the guard at every corner. (The closing round's session,
 # eco_close_final.tcl, did the same.) The nets that a removal joins lose their wires, as every signal net does later
 # in the session.
+# With ECO_SKEW_SWAP (the last ECO round, make eco-final-repair), the delay cells inside the kept modules count as
+# well: their names carry the module path, which the ECO round's match on the bare name leaves out, so that in run
+# 027 the late registers behind u_offset_b's tail gate (0.669 ns from the mean at slow) and share B's stage 4 gate
+# of lane 0 (0.708 ns) found no delay cell to take out. Each chosen cell is then swapped to a 2x buffer in place
+# rather than removed, which keeps every net, and the module nets with them; the buffer's delay is subtracted from
+# the prediction.
+set skew_swap [expr {[info exists ::env(ECO_SKEW_SWAP)] && $::env(ECO_SKEW_SWAP)}]
+set skew_buffer sg13g2_buf_2
+# Delay of the 2x buffer in place of a delay cell, ns a corner (a light load on the clock path)
+set skew_buffer_delay [dict create slow 0.13 typ 0.08 fast 0.06]
 set block [ord::get_db_block]
 set corners $::env(CORNERS)
 # Window and target in ns from the mean arrival
@@ -143,7 +153,8 @@ dict for {gate unused} $late_gates {
     # Delay cells of the balancing script between the gate and the tree, nearest the gate first
     set candidates {}
     set cell [clock_driver [get_pins -of_objects $gate_cell -filter "lib_pin_name==CLK"]]
-    while {$cell ne "" && [string match clock_balance* [get_full_name $cell]]} {
+    while {$cell ne "" && [string match clock_balance* [expr {$skew_swap ? [lindex [split [get_full_name $cell] /] end]
+                                                                 : [get_full_name $cell]}]]} {
         set output [get_pins -of_objects $cell -filter "direction==output"]
         set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
         if {[regexp {^sg13g2_dlygate} [get_property $cell ref_name]] && [llength $loads] == 1} {
@@ -157,6 +168,11 @@ dict for {gate unused} $late_gates {
     }}} $candidates]
     foreach cell $candidates {
         set delay [corner_delay $cell]
+        if {$skew_swap} {
+            foreach corner $corners {
+                dict set delay $corner [expr {[dict get $delay $corner] - [dict get $skew_buffer_delay $corner]}]
+            }
+        }
         set needed 0
         set allowed 1
         foreach corner $corners {
@@ -189,6 +205,13 @@ dict for {gate unused} $late_gates {
 # Netlist change for the port registers
 # ---------------------------------------------------------------------------
 
+if {$skew_swap} {
+    foreach name $removed {
+        replace_cell [get_cells $name] $skew_buffer
+    }
+    utl::report "Skew: [llength $removed] balancing delay cells swapped to $skew_buffer"
+    set removed {}
+}
 foreach name $removed {
     set inst [$block findInst $name]
     set input_net ""
