@@ -74,10 +74,15 @@ if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     grt_legalize $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_congestion_design.rpt
     grt_report "after drive repair"
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    grt_legalize $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_congestion_timing.rpt
-    grt_report "after setup and hold repair"
+    # Legalising the repair's buffers moves cells (in a single pass on the ECO round's routes of run 027's RTL, up to
+    # 81 um beside the SRAM pins, where hold buffers crowd), which took setup from -0.261 to -0.722 ns and hold from
+    # +0.051 to -0.157 ns on the global routes; a second pass repairs on the legal places
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+        grt_legalize $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_congestion_timing$pass.rpt
+        grt_report "after setup and hold repair, pass $pass"
+    }
     check_placement -verbose
 }
 
