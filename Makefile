@@ -139,6 +139,13 @@ eco-final-repair: $(SRAM_VIEWS)
 eco-final-wire: $(SRAM_VIEWS)
 	$(call ECO_WIRE,5_6_final_placed,5_6_final_wire,ECO_GRT_REPAIR=1 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.05)
 	cp $(RESULTS)/5_6_final_placed.sdc $(RESULTS)/5_route.sdc
+	# One more antenna round on the last clean route where nets are left over the ratio (eco_antenna_last.tcl); the
+	# session fails, and the route session's output stays, unless its route is clean with fewer antenna nets
+	rm -f $(RESULTS)/5_route_antenna.odb
+	if ECO_INPUT=5_route_clean ECO_OUTPUT=5_route_antenna ECO_ANTENNA_END_ITER=8 $(ORFS) NUM_CORES=12 run \
+		RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_antenna_last.tcl RUN_LOG_NAME_STEM=5_6_final_antenna; then \
+		cp $(RESULTS)/5_route_antenna.odb $(RESULTS)/5_route.odb; \
+	else echo "eco-final-wire: the last antenna round was not kept"; fi
 
 # Second round on the first round's routes, with the same sessions: the first round's new nets were timed with no
 # wire, and the fresh route moves every net; this round reads them all from the extraction
