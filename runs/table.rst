@@ -42,4 +42,5 @@ Run   Record                   Stage reached  WNS (ns)  TNS (ns)   Hold (ns)  Ov
 025   025_eco_route.rst        sign-off       -6.163    -2256      -0.384     0          0 deck     1,317,260 std  first ECO round, routed afresh; drive and closing rounds not run; SIGNOFF FAIL (antenna 3 nets, drc row)
 026   026_eco_rounds.rst       sign-off part  -4.885    -465.3     -0.486     0          182 router -              ECO round routed afresh (subset on its GDS); last round into kept routes left 598 violations; not handed off
 027   027_eco_antennas.rst     sign-off       -3.549    -479.9     -0.513     0          0 deck     1,361,228 std  ECO round routed afresh, antennas repaired on global routes first; recorded, SIGNOFF FAIL (antenna row only)
+028   028_eco_final.rst        sign-off       -1.789    -259.8     -0.332     0          0 deck     1,395,043 std  last ECO round on run 027's routes, repaired on fresh global routes; SIGNOFF OPEN
 ===== ======================== ============== ========= ========== ========== ========== ========== ============== =====================================
