@@ -37,16 +37,17 @@ scan_clk   20 ns     Test only. Held low in functional operation.
 The skew that the final layout allows between the clk and lite_clk pins is
 listed in the table, in ns, from the worst setup and hold slack of the
 transfers between the two domains with the hold uncertainty between the
-clocks taken out (make test-timing on run 025). A negative figure is a setup miss of
-the layout, which is open: at the slow corner the clk to lite_clk transfer
-into the register file's control register misses setup by 0.172 ns with
-the edges aligned.
+clocks taken out (make test-timing on run 028, the delivered layout). A
+negative figure is a setup miss of the layout, which is open: at the slow
+corner the clk to lite_clk transfer into the register file's control
+register misses setup by 0.330 ns with the edges aligned, so the 0.45 ns
+either way of the table above is not met there.
 
 ======== ===================== ======================
 Corner   lite_clk later by     lite_clk earlier by
 ======== ===================== ======================
-slow     up to 1.181           -0.172 (setup miss)
-fast     up to 0.520           up to 0.542
+slow     up to 0.646           -0.330 (setup miss)
+fast     up to 0.522           up to 0.690
 ======== ===================== ======================
 
 The clock insertion delay of the block is carried in its timing model. Port

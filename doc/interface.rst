@@ -481,10 +481,11 @@ pulse of scan_clk with scan_en low ends the clear. From then on scan_en selects 
 
 The tester stops the clocks while scan_en changes, with clk and lite_clk high
 when scan_en rises and low when it falls, and scan_clk low for at least 10 ns
-before both changes. scan_en takes up to 10.5 ns (run 025) to reach every scan enable
-and test clock multiplexer, so each change keeps a least wait from the last
-clock edge before it and to the first clock edge after it (1.5 to 7.5 ns),
-which the scan description gives step by step.
+before both changes. On the delivered layout (run 028) scan_en takes up to
+9.191 ns at the slow corner to reach every scan enable and test clock
+multiplexer, so each change keeps a least wait from the last clock edge
+before it and to the first clock edge after it (1.923 to 8.178 ns), which
+the scan description gives step by step.
 In shift, only scan_clk runs. The flip-flops are split into four groups of a
 quarter each, which shift on the rising edge of scan_clk, about 2.5 ns after
 it, on its falling edge and about 2.5 ns after that. In capture, every

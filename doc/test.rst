@@ -42,9 +42,9 @@ Group  Clock in shift                   Rising edge in the 20 ns period
 
 scan_in[c] is sampled by the first flip-flop of chain c on its group's edge,
 and scan_out[c] changes after its group's edge. Each group's flip-flops are
-clocked through the group's tree, so the edges reach them 5.5 to 20.2 ns
-after the rising edge of scan_clk at the slow corner and 2.2 to 14.2 ns after
-it at the fast corner. The scan_out of groups 2 and 3 therefore changes after
+clocked through the group's tree, so the edges reach them 4.472 to 19.082 ns
+after the rising edge of scan_clk at the slow corner and 1.939 to 13.812 ns
+after it at the fast corner. The scan_out of groups 2 and 3 therefore changes after
 the next rising edge of scan_clk, later on a slow part than on a fast one.
 
 The windows at the pins are listed in the table, in ns from the rising edge
@@ -54,23 +54,25 @@ lies in the cycle before). scan_out[c] is valid inside its window, counted
 from the rising edge of the cycle that launches the bit. The last two
 columns give one drive and one strobe time that suit both corners.
 
-===== ============== ============== ============== ============== ======= ========
-Group scan_in change                scan_out valid                Tester times
------ ----------------------------- ----------------------------- ----------------
-\      slow           fast           slow           fast           drive   strobe
-===== ============== ============== ============== ============== ======= ========
-0     -13.7 to 4.3   -17.5 to 1.3   9.4 to 26.8    3.8 to 22.6    -6.2    16.0
-1     -9.5 to 8.2    -15.6 to 3.0   12.7 to 30.6   5.0 to 24.3    -3.2    18.5
-2     -4.1 to 14.1   -7.6 to 11.2   17.8 to 36.5   13.1 to 32.5   3.6     25.2
-3     0.3 to 18.1    -5.8 to 12.9   22.4 to 40.1   14.9 to 34.0   6.6     28.2
-===== ============== ============== ============== ============== ======= ========
+===== ================== ================== ================== ================== ======= ========
+Group scan_in change                          scan_out valid                          Tester times
+----- ------------------------------------- ------------------------------------- ----------------
+\      slow               fast               slow               fast               drive   strobe
+===== ================== ================== ================== ================== ======= ========
+0     -15.127 to 3.339   -17.876 to 1.135   9.540 to 25.922    3.791 to 22.427    -6.996  15.983
+1     -10.690 to 6.982   -16.049 to 2.616   11.838 to 29.685   4.851 to 24.033    -4.037  17.936
+2     -5.094 to 12.897   -7.877 to 10.973   16.956 to 35.408   12.830 to 32.243   2.940   24.599
+3     -0.904 to 16.683   -6.079 to 12.535   21.261 to 38.562   14.674 to 33.617   5.816   27.439
+===== ================== ================== ================== ================== ======= ========
 
-The windows come from static timing of the final layout (run 025) in shift mode, with
-the derates and clock uncertainty of the shift constraints (make
-test-timing), and the shift simulation of every chain with the layout's
-delays at each corner drives and strobes the pins at the tester times. On
-run 025 it passes 11 of 16 chains at slow and 14 of 16 at fast; the others
-lose bits where the layout still misses shift hold, which is open.
+The windows and clock arrivals come from static timing of the delivered
+layout, run 028, in shift mode, with the derates and clock uncertainty of
+the shift constraints (make test-timing), and the shift simulation of
+every chain with the layout's delays at each corner drives and strobes the
+pins at the tester times. It passes 12 of 16 chains at slow (chains 2, 4,
+5 and 7 lose bits in flush, load and unload) and 11 of 16 at fast (chains
+2, 4, 5, 7 and 15): the layout misses shift hold, by up to 0.332 ns at
+slow and 0.215 ns at fast, which is open.
 
 1.3 Protocol
 ------------
@@ -86,10 +88,10 @@ A test session runs the steps below.
    scan_clk.
 4. Shift the load pattern on scan_clk.
 5. Hold scan_clk low for at least 10 ns after its last falling edge, stop clk
-   and lite_clk low, lower scan_en, wait at least 7.5 ns, and give the
+   and lite_clk low, lower scan_en, wait at least 8.2 ns, and give the
    capture pulses on clk (and lite_clk for the register file). The macros
    stay disabled and their output registers do not capture.
-6. Leave clk and lite_clk high, raise scan_en at least 1.5 ns after the last
+6. Leave clk and lite_clk high, raise scan_en at least 2.0 ns after the last
    capture edge, wait at least 7.0 ns, and shift the response out while the
    next pattern shifts in.
 7. To leave test mode, hold scan_en low and both resets low for at least 3
@@ -98,11 +100,15 @@ A test session runs the steps below.
    then invalid.
 
 The waits cover the delay from the scan_en pin to the scan enable of every
-flip-flop and clock gate (2.9 to 10.5 ns at the slow corner) and to the
-selects of the test clock multiplexers (4.6 to 7.5 ns), so that no enable
-or select changes within a clock pulse or within the hold time of an edge.
-They are the longer of the two corners' figures, which the slow corner sets
-(run 025).
+flip-flop and clock gate (2.175 to 9.191 ns at the slow corner) and to the
+selects of the test clock multiplexers (3.465 to 8.146 ns), so that no
+enable or select changes within a clock pulse or within the hold time of an
+edge. make test-timing on run 028 gives the least waits, the longer of the
+two corners' figures, which the slow corner sets: 5.904 ns from the scan_en
+rise to the first scan_clk rise, 6.401 ns from the last scan_clk fall to
+the scan_en fall, 8.178 ns from the scan_en fall to the first capture
+edge and 1.923 ns from the last capture edge to the scan_en rise. The
+steps round them up.
 
 2. Memory BIST
 ==============
